@@ -64,3 +64,12 @@ min = 400
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 214.056 x 133.920 um (53% utilisation, 1.6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 28670
+
+[[goal]]
+figure = "bench_idle_chip_enable_cycles"
+max = 0
