@@ -58,5 +58,13 @@ handoff: views
 ci-early: $(FLOW_RESULTS)/2_1_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/2_1_gpl.def --out $(CI_OUT)/early
 
+# INTEGRATION TABLES
+# Pins, bumps and scan chains of doc/integration.rst, read from the final layout as it stands.
+# The rule names no layout file as a prerequisite, so that it never starts the flow.
+.PHONY: integration-tables
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --def $(FLOW_RESULTS)/6_final.def --netlist $(FLOW_RESULTS)/6_final.v \
+		--sources $(FLOW_RESULTS)/power_sources.toml --out doc/integration_tables.rst
+
 FORCE:
 

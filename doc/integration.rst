@@ -56,13 +56,46 @@ uncertainty. Lane buses are flattened, lane ``i`` in bits ``[W*i+W-1 : W*i]``.
      -
      -
 
-The walker pins are on the east half of the south edge, because the table walker is
-across the die. Pins are on M5 at the north edge, on M5 and M7 at the south edge, and on
-M4 at the east and west edges. ``doc/floorplan.rst`` gives their spans and pitches.
 ``req_ready`` is driven by a register and never depends on ``req_valid`` in the same
 cycle. ``req_valid`` also feeds its lane's root clock gate, which is the tightest path
 behind the north edge, so the 425 ps input delay must not grow. Verdicts have no
 back-pressure, and the DMA engine must take a verdict in the cycle it is valid.
+
+Pins
+----
+
+The pins were fixed at RTL freeze. The tables below are generated from the final layout
+by ``make integration-tables``, which reads its DEF and netlist and stops with an error
+if a port has no pin. A position is the pin centre in micrometres from the south-west
+corner of the block, along x on the north and south edges and along y on the east and
+west edges. A bus runs from its lowest bit to its highest, and its pitch is the mean
+step. Pins sit on routing tracks, so a single step can differ from the mean by up to
+0.06 um. The exact pin shapes are in the abstract LEF.
+
+North edge, one quarter of the width per lane with lane 0 at the west end:
+
+.. include:: integration_tables.rst
+   :start-after: .. START pins north
+   :end-before: .. END pins north
+
+South edge, on the east half because the table walker is across the die. The pins
+alternate between M5 and M7, which run north over the macros:
+
+.. include:: integration_tables.rst
+   :start-after: .. START pins south
+   :end-before: .. END pins south
+
+East edge, above the macro row because the macros block M4:
+
+.. include:: integration_tables.rst
+   :start-after: .. START pins east
+   :end-before: .. END pins east
+
+West edge:
+
+.. include:: integration_tables.rst
+   :start-after: .. START pins west
+   :end-before: .. END pins west
 
 Clocks and resets
 -----------------
@@ -74,20 +107,36 @@ Clock     Period                           Relation
 ``pclk``  10 ns                            asynchronous to ``clk``
 ========  ===============================  ==========================================
 
-Both resets are active low, asserted asynchronously at the pin and synchronised inside,
-so the chip may drive them from any domain. Their minimum lengths are in
-``doc/interface.rst``. Both clocks must run during either reset.
+Both resets are active low, asserted asynchronously at the pin and released through a
+synchroniser inside, so the chip may drive them from any domain. Both clocks must run
+during either reset, and a reset must last at least as long as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum assertion
+   * - ``rst_n``
+     - core
+     - 16 ``clk`` cycles and 4 ``pclk`` cycles (40 ns at nominal clocks)
+   * - ``presetn``
+     - APB
+     - 4 ``pclk`` cycles and 4 ``clk`` cycles
 
 The block relies on these rules at the chip level:
 
-* The table walker and the DMA engines share ``rst_n``, or drop their outstanding
-  requests when it is asserted. A core reset loses every request whose verdict has not
-  left, and a fill requested before the reset must never arrive after it.
+* The four DMA engines and the table walker share the core reset ``rst_n``. A core reset
+  loses every request whose verdict has not left, and a fill requested before the reset
+  must never arrive after it. A DMA engine that cannot share it must drop its
+  outstanding requests whenever ``rst_n`` is asserted.
 * The walker answers every request with exactly one fill. A lock is acknowledged and
   MBIST starts only after every busy miss slot has its fill.
 * Firmware locks again every page and QP still in transition when it sees
   ``STATUS.RESET_FLAG`` or ``BRIDGE_STATUS.CORE_RESET_SEEN`` set, because a core reset
   clears the tracker. The lanes answer retry until firmware then sets ``CTRL.ENABLE``.
+* A DMA engine that gets a retry for a missed request issues that request again before
+  other requests on the same lane.
 
 Test
 ----
@@ -100,67 +149,134 @@ Scan shift   1              1            both at 10 ns
 ===========  =============  ===========  ==============================
 
 In functional use ``test_mode`` and ``scan_en`` must be held low, and ``scan_in`` is
-ignored. There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``.
-The chains are stitched after placement, so their order and lengths come from the final
-netlist, and ``doc/floorplan.rst`` gives the current lengths. The scan flop has an
-inverting output, so the polarity alternates along a chain.
+ignored. There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are
+on ``clk`` and chain 15 on ``pclk``. The chains are stitched after placement, so their
+lengths below come from the final netlist, traced from each ``scan_in`` pin to its
+``scan_out`` pin. The scan flop has an inverting output, so a chain with an odd number
+of flops and inverters returns its data inverted.
+
+.. include:: integration_tables.rst
+   :start-after: .. START chains
+   :end-before: .. END chains
 
 Leaving test mode resets both domains and starts the initialisation pass, during which
 ``req_ready`` stays low for about 256 ``clk`` cycles. MBIST is not a pin mode. It is
 started and read over APB.
 
+Supply and bumps
+----------------
+
+The block has one supply, VDD at 0.7 V nominal and 0.63 V at the slow corner, with VSS.
+It is fed from above only and has no supply pins on its edges. Supply enters from bumps
+on a 50 um checkerboard centred on the block, VDD where i + j is even and VSS where it is
+odd, with 15 um square pads. The bump at (i, j) is centred at (107.028 + 50i,
+66.960 + 50j). The 15 bumps that reach the die are listed below in block coordinates,
+with the number of feed points that the power grid stage gives each of them. The pads
+of the west and east columns hang 0.472 um over the die edge. The chip bump array must
+land on these centres, otherwise the grid and its IR-drop result no longer hold.
+
+.. include:: integration_tables.rst
+   :start-after: .. START bumps
+   :end-before: .. END bumps
+
+The pads land on the top of the grid:
+
+* M9 runs vertically and M8 horizontally, both with straps 0.44 um wide and a VDD and
+  VSS pair every 1.0 um.
+* On M9 each pair is centred on a bump column, with VDD 0.25 um west of it. On M8 each
+  pair is centred on a bump row, with VDD 0.25 um south of it.
+* Both layers carry power only and run out to the die edge, so the abstract LEF shows
+  them as VDD and VSS pin shapes across the whole block.
+
+The block's static IR-drop limit is 3% per rail at 1.25 times the full-load power, which
+sign-off checks as 2.4% at full-load power with the bumps as ideal supplies. It is the
+block's share of the drop. The drop in the bumps and above them adds to it and must fit
+in the share of the chip.
+
 Power
 -----
 
-Expect the following at SS, 0.63 V and 100 C. All of it is estimated until the final
-netlist has been simulated with extracted parasitics. The measured figures are in the
-table of results in the README.
+Power is taken at SS (0.63 V, 100 C) from the testbench runs ``idle``, ``one_lane`` and
+``full_load`` on the final netlist with extracted parasitics. The ratio is the
+standard-cell power of a run over that of ``full_load``. The specification limits it to
+15% when idle and 40% with one lane, and no macro chip enable may be asserted in an
+idle cycle. The figures of the final run are in the README.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Expected
-   * - Full load, four lanes of hits
-     - standard cells an estimated 7 to 9 mW, macros an estimated 31.2 mW
-   * - Idle
-     - at most 15% of the full-load standard-cell power, no macro enabled
-   * - One lane
-     - at most 40% of the full-load standard-cell power
-   * - Standard-cell leakage
-     - at most 1.0 mW
+   * - Run
+     - Standard cells (mW)
+     - Macros (mW)
+     - Total (mW)
+     - Ratio
+   * - ``idle``
+     - see README
+     - see README
+     - see README
+     - see README
+   * - ``one_lane``
+     - see README
+     - see README
+     - see README
+     - see README
+   * - ``full_load``
+     - see README
+     - see README
+     - see README
+     - 100%
 
-The macro figures rest on an abstract model (3.0 mW per 256x64 macro and 1.8 mW per
-256x32 macro). Supply enters from bumps on a 50 um grid centred on the block, VDD where
-i + j is even. M8 and M9 carry only power and take the bumps directly. The block's
-static IR limit is 3% per rail at 1.25 times peak load, checked as 2.4% at full-load
-power. The drop in the chip's own grid comes on top of it.
+Estimates
+---------
+
+The SRAM macros come with a typical view only, and their power with an abstract model.
+These figures rest on them and are estimates:
+
+* macro power in every run, taken as 3.0 mW per active 256x64 macro and 1.8 mW per
+  active 256x32 macro, and the macro and total columns of the power table
+* the static IR drop, which is computed from that power
+* timing through the macros at every corner, in sign-off and in the Liberty views,
+  where the single typical view is derated by 10%
+* macro leakage
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the checkout. None of them is committed.
+``make handoff`` builds every view from the checkout into ``build/handoff``. None of
+them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``sohag_acu.gds``
      - the routed block
    * - LEF
+     - ``sohag_acu.lef``
      - abstract with pins, obstructions and the supply straps
    * - Liberty
-     - timing model of the block at the sign-off corners
+     - ``sohag_acu_ss.lib``, ``sohag_acu_tt.lib``, ``sohag_acu_ff.lib``
+     - timing model of the block at SS, TT and FF
    * - Netlist
-     - final Verilog netlist with scan stitched
+     - ``sohag_acu.v``
+     - final Verilog netlist with scan stitched, without taps and fill
    * - SPEF
-     - extracted parasitics of the final layout
+     - ``sohag_acu_ss.spef``, ``sohag_acu_tt.spef``, ``sohag_acu_ff.spef``
+     - extracted parasitics of the final layout, one file per corner
    * - SDC
-     - one file each for func, shift and mbist
+     - one file each for ``func``, ``shift`` and ``mbist``
+     - the constraints of one mode with every value written out, sourcing no other file
+   * - Manifest
+     - one file
+     - the commit the views were built from, the checksum of each file and the sign-off
+       run they belong to
 
-The Liberty view inherits the macros' single typical view, derated by 10%, so its timing
-through the macros is an estimate.
+The Liberty views are written from the functional constraints. Pin positions, bumps and
+chain lengths in these notes come from the same layout, and ``make integration-tables``
+writes them again after the final run.
 
 The block is not signed off until the README says so. Until then the views come from
 the best routed database, and the open items stand in ``signoff/pending`` with their

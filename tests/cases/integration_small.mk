@@ -1,0 +1,2 @@
+export BUMP_PITCH := 20
+export BUMP_SIZE := 6
