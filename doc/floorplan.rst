@@ -271,17 +271,26 @@ west to east and back, and cut into 15 chains of equal length on ``clk``. The fl
 buffer per 24 neighbouring flops. Synchronisers hold no scan flop, so no chain can end on
 a synchroniser's first stage.
 
+Once the clock tree is built, each chain is stitched again in a new order
+(``flow/scan_order.tcl``). The chain keeps its flops and its ends, but takes them leaf
+net by leaf net, the leaf with the latest clock first, and by nearest neighbour within a
+leaf. A shift step then never lands on a later clock than the one it leaves, which by
+location alone it did at up to 52 ps of skew, and each such step needed hold cells in
+shift. The new order costs about 22 mm of scan wire over the 15 core chains. The
+report ``build/flow/reports/scan_order.txt`` gives each chain's wire and worst step before
+and after.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
    * - Scan flops
-     - 9,172
+     - 9,902
    * - Synchroniser flops left out
      - 14
    * - Chains 0 to 14 (``clk``)
-     - 606 flops each
+     - 654 or 655 flops each
    * - Chain 15 (``pclk``)
      - 82 flops
 

@@ -340,7 +340,8 @@ an inverting QN output, so the chain polarity alternates and the shift simulatio
 for it. There are 16 chains: 15 balanced chains on ``clk`` (``scan_in[14:0]``) and one
 on ``pclk`` (chain 15). Flops are swapped for scan flops at the floorplan stage, and the
 chains are stitched by location after global placement, because the placer has no scan
-commands. Both clocks shift at 10 ns, and the scan ports have 5 ns each way in shift.
+commands. After the clock tree each chain is put in order of clock arrival, latest first,
+so that shift paths need few hold cells. Both clocks shift at 10 ns, and the scan ports have 5 ns each way in shift.
 
 ``test_mode`` high opens every clock gate through its test enable, hands reset control
 to the pins, keeps every macro chip enable low, grants no bank and holds ``req_ready``

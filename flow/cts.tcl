@@ -225,6 +225,10 @@ foreach macro $macros index [lsearch -all $macros *] {
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ORDER
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 tee -variable sdc_messages "read_sdc $::env(FLOW_SDC)"

@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/place.png: $(FLOW_RESULTS)/3_place.odb flow/image.tcl
 cts: $(FLOW_RESULTS)/4_1_cts.odb
 
 $(STAMPS)/flow_4_1_cts.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/cts.tcl tools/pnr_clock_tree.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
+	@$(PYTHON) scripts/stamp.py $@ flow/cts.tcl flow/scan_order.tcl tools/pnr_clock_tree.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
 
 $(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_place.odb,cts))
 
@@ -127,3 +127,10 @@ $(FLOW_VIEWS)/constraints/stamp: $(FLOW_SDC_FILES)
 
 $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/constraints/stamp flow/views.tcl tools/pnr_extract.tcl
 	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/views_$*.log flow/views.tcl
+
+# HOLD CELL REPORT
+.PHONY: hold-report
+hold-report: $(FLOW_RESULTS)/reports/hold_cells.txt
+
+$(FLOW_RESULTS)/reports/hold_cells.txt: $(FLOW_RESULTS)/6_final.odb flow/hold_report.tcl flow/setup_scenes.tcl
+	$(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/hold_report.log flow/hold_report.tcl

@@ -1,0 +1,133 @@
+# Stitched by location before the tree existed, a chain steps between leaf nets whose clocks
+# differ by up to the tree's skew, and every step onto a later clock costs hold cells in shift.
+# Each chain keeps its flops and its ends. Its flops are taken leaf net by leaf net, the
+# latest clock first, so that no step lands on a later leaf than the one it leaves, and by
+# nearest neighbour within a leaf net.
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc flop_centre {flop} {
+  set box [$flop getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc hop_length {flops} {
+  set length 0
+  set previous ""
+  foreach flop $flops {
+    lassign [flop_centre $flop] x y
+    if {$previous ne ""} {
+      lassign $previous px py
+      incr length [expr {abs($x - $px) + abs($y - $py)}]
+    }
+    set previous [list $x $y]
+  }
+  return $length
+}
+
+# The largest step onto a later clock, and the number of steps that land later than 2 ps.
+proc late_steps {flops} {
+  set worst 0.0
+  set count 0
+  set previous ""
+  foreach flop $flops {
+    set clock [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+    if {$previous ne ""} {
+      set step [expr {$clock - $previous}]
+      set worst [expr {max($worst, $step)}]
+      if {$step > 2.0} {
+        incr count
+      }
+    }
+    set previous $clock
+  }
+  return [list $worst $count]
+}
+
+# CHAINS AS STITCHED
+set scan_chains {}
+for {set index 0} {[set out_buffer [$block findInst scan_out_buffer_$index]] ne "NULL"} {incr index} {
+  set flops {}
+  set flop [scan_driver [[$out_buffer findITerm A] getNet]]
+  while {$flop ne "" && [string match SDFH* [[$flop getMaster] getName]]} {
+    set flops [linsert $flops 0 $flop]
+    set flop [scan_driver [[$flop findITerm SI] getNet]]
+  }
+  if {[llength $flops] == 0} {
+    stop_flow "scan chain $index has no flops behind scan_out_buffer_$index"
+  }
+  lappend scan_chains [list $index $out_buffer [[[lindex $flops 0] findITerm SI] getNet] $flops]
+}
+if {[llength $scan_chains] != $::env(SCAN_CORE_CHAINS) + 1} {
+  stop_flow "found [llength $scan_chains] scan chains, expected [expr {$::env(SCAN_CORE_CHAINS) + 1}]"
+}
+
+# REORDER
+set order_lines {}
+foreach chain $scan_chains {
+  lassign $chain index out_buffer head_net flops
+  set length_before [hop_length $flops]
+  lassign [late_steps $flops] worst_before count_before
+
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set keyed {}
+  dict for {net members} $leaves {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+
+  set ordered {}
+  lassign [flop_centre [lindex $flops 0]] last_x last_y
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    set left [lindex $item 1]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance ""
+      foreach flop $left position [lsearch -all $left *] {
+        lassign [flop_centre $flop] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+      }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend ordered $flop
+      lassign [flop_centre $flop] last_x last_y
+    }
+  }
+
+  set previous $head_net
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  [$out_buffer findITerm A] connect $previous
+
+  lassign [late_steps $ordered] worst_after count_after
+  lappend order_lines [format "%-6d %6d %6d %9.1f %9.1f %8.1f %8.1f %6d %6d" $index [llength $ordered] [dict size $leaves] \
+    [expr {$length_before / $dbu}] [expr {[hop_length $ordered] / $dbu}] $worst_before $worst_after $count_before $count_after]
+}
+
+set report [open $reports/scan_order.txt w]
+puts $report "SS, placement parasitics. Wire is the sum of Manhattan steps (um); late steps land more than 2 ps later than they leave."
+puts $report ""
+puts $report [format "%-6s %6s %6s %9s %9s %8s %8s %6s %6s" chain flops leaves "wire was" "wire now" \
+  "worst was" "worst now" "late was" "late now"]
+puts $report [join $order_lines "\n"]
+close $report
+puts [read [open $reports/scan_order.txt]]
