@@ -23,6 +23,7 @@ $(STAMPS)/rtl.sha: FORCE
 include tools/tools.mk
 include flow/flow.mk
 include formal/murphi/model.mk
+include formal/mutants/mutants.mk
 include checks/checks.mk
 
 # CI
@@ -33,6 +34,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_RESULTS)/2_1_gpl.v
 	$(MAKE) ci-early
+	$(MAKE) mutant-proofs
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function

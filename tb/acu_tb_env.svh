@@ -13,6 +13,7 @@
   localparam int KEY_UNSURE = 1;
   localparam int KEY_LOCKED = 2;
   localparam int HIT_BOUND = 7;
+  localparam int HIT_LATENCY = 5;
   localparam int HOLD_BOUND = 4;
   localparam int INIT_CYCLES = 256;
   localparam int TRACKER_PAGES = 32;           // TRACKER_DEPTH of this build
@@ -302,6 +303,7 @@
   int     retry_phase [LANES];
   longint live_bound;
   bit     hit_bound_armed;
+  logic [3:0] exact_latency_lanes;              // lanes whose banks no maintenance takes
   bit     progress_armed;
   bit     accept_forbidden;
   bit     reissue_lost;
@@ -397,6 +399,7 @@
     retry_period = 0;
     live_bound = 4000;
     hit_bound_armed = 0;
+    exact_latency_lanes = 4'd0;
     progress_armed = 0;
     accept_forbidden = 0;
     reissue_lost = 1;
@@ -699,6 +702,12 @@
       if (latency > latency_max) latency_max = latency;
       a_hit_bound: assert (latency <= HIT_BOUND)
         else fail($sformatf("%s: verdict %0d cycles after acceptance, bound %0d", describe(id), latency, HIT_BOUND));
+    end
+
+    if (exact_latency_lanes[r.lane] && outcome != OUT_RETRY0 && outcome != OUT_RETRY1) begin
+      a_hit_latency: assert (latency == HIT_LATENCY)
+        else fail($sformatf("%s: verdict %0d cycles after acceptance with its banks free, expected %0d", describe(id),
+                            latency, HIT_LATENCY));
     end
 
     if (outcome == OUT_RETRY0 || outcome == OUT_RETRY1) begin

@@ -848,6 +848,7 @@
       logic [23:0] qpn;
       logic [23:0] neighbour_qp;
       logic [39:0] neighbour_page;
+      logic [39:0] second_page;
       int index;
 
       // a QP and a page at the same bank and index as the locked key, which no purge may touch
@@ -869,20 +870,30 @@
       issue_and_wait(0, make_addr(page, 12'h0), lane_td(0), home_qp[0], 13'd8, 1'b0, OUT_RETRY0, OUT_DENY0,
                      $sformatf("page in bank %0d after its owner changed", bank), id);
 
+      // A stray page write during the QP purge would reuse the page bank's last address and write data,
+      // so both ways of the set are filled last. Replaying the second fill then clears the first page.
       index = fresh_index(1, bank);
+      while (page_index_used[bank][index]) index = fresh_index(1, bank);
       qpn = make_qpn(bank, index, 14'(rnd(1 << 14)));
       qp_table[int'(qpn)] = lane_td(0);
       page_index_used[bank][index] = 1;
       neighbour_page = make_page(bank, index, 30'(rnd(1 << 30)));
+      second_page = neighbour_page ^ (40'(rnd_range(1, (1 << 30) - 1)) << 10);
       page_table[longint'(neighbour_page)] = {lane_td(0), 2'd2};
+      page_table[longint'(second_page)] = {lane_td(0), 2'd2};
+      issue_and_wait(0, make_addr(qp_page, 12'h0), lane_td(0), qpn, 13'd8, 1'b0, -1, OUT_ALLOW, "purge warm-up", id);
       issue_and_wait(0, make_addr(neighbour_page, 12'h0), lane_td(0), home_qp[0], 13'd8, 1'b0, -1, OUT_ALLOW,
                      "purge warm-up", id);
-      issue_and_wait(0, make_addr(qp_page, 12'h0), lane_td(0), qpn, 13'd8, 1'b0, -1, OUT_ALLOW, "purge warm-up", id);
+      issue_and_wait(0, make_addr(second_page, 12'h0), lane_td(0), home_qp[0], 13'd8, 1'b0, -1, OUT_ALLOW,
+                     "purge warm-up", id);
       lock_qp_checked(qpn, 400, ack);
       check_purged_word(8 + bank, index);
       check_page_kept(bank, index, neighbour_page);
+      check_page_kept(bank, index, second_page);
       issue_and_wait(1, make_addr(neighbour_page, 12'h0), lane_td(0), home_qp[0], 13'd8, 1'b0, OUT_ALLOW, OUT_ALLOW,
                      $sformatf("page beside a QP purged in bank %0d", bank), id);
+      issue_and_wait(1, make_addr(second_page, 12'h0), lane_td(0), home_qp[0], 13'd8, 1'b0, OUT_ALLOW, OUT_ALLOW,
+                     $sformatf("second page beside a QP purged in bank %0d", bank), id);
       qp_table[int'(qpn)] = lane_td(2);
       fw_unlock(1, {16'd0, qpn});
       issue_and_wait(0, make_addr(qp_page, 12'h0), lane_td(0), qpn, 13'd8, 1'b0, OUT_RETRY0, OUT_DENY0,
@@ -1335,6 +1346,10 @@
           logic [31:0] data;
           bit error;
           apb_transfer(1, A_KEY_LO, written, data, error);
+          apb_transfer(0, A_BRIDGE, 32'd0, data, error);
+          if (error || data[31:2] != 30'd0)
+            fail($sformatf("BRIDGE_STATUS read 0x%08h with pslverr %0d after a write, core reset %0d cycles in", data,
+                           error, offset));
           for (int count = 0; count < 3; count++) begin
             apb_transfer(0, A_ID, 32'd0, data, error);
             if (!error && data !== ID_VALUE)
@@ -1573,6 +1588,9 @@
     wait_lanes_idle(2000);
     progress_armed = 0;
 
+    // parity purges beside a stream on the other cache's bank
+    parity_purge_beside_stream(td);
+
     // malformed lengths at both ends of a page, and the reserved TD
     drain_log();
     wr(A_STATUS, 32'h1 << S_LOG_OVERFLOW);
@@ -1612,6 +1630,52 @@
         fail($sformatf("deny with reason %0d on lane %0d tag 0x%02h was not logged", denies[slot].reason,
                        denies[slot].lane, denies[slot].tag));
     end
+  endtask
+
+  // A parity purge takes only its own cache's bank, so a lane streaming hits on the other cache's bank of
+  // the same number must keep the hit latency while the purge runs.
+  task automatic parity_purge_beside_stream(logic [15:0] td);
+    logic [31:0] parity_before;
+    logic [31:0] parity_after;
+    int id;
+    rd(A_PARITY, parity_before);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int on_qp = 1; on_qp >= 0; on_qp--) begin
+        logic [39:0] page;
+        logic [23:0] qpn;
+        wait_lanes_idle(2000);
+
+        // plant the error, then point lane 1 at the other cache's bank
+        if (on_qp) begin
+          qpn = bank_qps[bank][0];
+          page = bank_pages[(bank + 2) % 4][0];
+          debug_write(8 + bank, qpn[9:2], qp_entry(qpn, td ^ 16'h0004, 0));
+          warm_pages[1] = bank_pages[bank];
+          warm_qps[1] = bank_qps[(bank + 1) % 4];
+        end else begin
+          page = bank_pages[bank][0];
+          qpn = bank_qps[(bank + 2) % 4][0];
+          debug_write(2 * bank, page[9:2], page_entry(page, td ^ 16'h0004, 2'd2, 0));
+          debug_write(2 * bank + 1, page[9:2], 64'd0);
+          warm_pages[1] = bank_pages[(bank + 1) % 4];
+          warm_qps[1] = bank_qps[bank];
+        end
+
+        // stream on lane 1 and hit the error on lane 0
+        warm_td[1] = td;
+        gen_mode[1] = 1;
+        gen_left[1] = 120;
+        exact_latency_lanes = 4'b0010;
+        clk_wait(20);
+        issue_and_wait(0, make_addr(page, 12'h0), td, qpn, 13'd64, 1'b0, OUT_RETRY0, OUT_ALLOW,
+                       $sformatf("%s parity error in bank %0d beside a stream", on_qp ? "QP" : "page", bank), id);
+        wait_lanes_idle(2000);
+        exact_latency_lanes = 4'b0000;
+      end
+    end
+    rd(A_PARITY, parity_after);
+    if (parity_after < parity_before + 8)
+      fail($sformatf("PARITY_COUNT went from %0d to %0d over eight planted errors", parity_before, parity_after));
   endtask
 
   // LIVELOCK RUN
