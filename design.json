@@ -42,7 +42,7 @@
       "+test=refmodel",
       "+test=invalidation",
       "+test=registers",
-      "+test=mbist",
+      "+test=mbist +fault=stuck0,stuck1,alias",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=wake",
       "+test=conflicts +seed=2",

@@ -230,4 +230,7 @@ in Verilator:
 * March C- against the corrected models (all pass), and against stuck-at-1 and
   stuck-at-0 bits in two page macros and one QP macro (only that macro fails).
 
-The top-level testbench covers the same behaviour at the ports.
+The top-level testbench covers the same behaviour at the ports. Its mbist run plants a
+stuck-at-0 and a stuck-at-1 cell in each of the twelve macros and an address fault in
+one macro of each size, on the RTL and on both netlists (``doc/testbench.rst``, MBIST
+fault cases).

@@ -16,7 +16,7 @@ with ``BENCH FAIL`` and the number of errors.
      - Contents
    * - ``tb/acu_sram_activity_pkg.sv``
      - ``chip_enable_cycles``, a counter that the SRAM models add to on every
-       rising ``clk`` edge with ``ce_in`` high
+       rising ``clk`` edge with ``ce_in`` high, and the fault that the models plant
    * - ``tb/sohag_acu_tb.sv``
      - top module, port signals and the ``dut`` instance
    * - ``tb/acu_tb_env.svh``
@@ -25,6 +25,8 @@ with ``BENCH FAIL`` and the number of errors.
      - APB3 master, register map and firmware steps (lock, unlock, debug access, log)
    * - ``tb/acu_tb_tests.svh``
      - the twelve runs
+   * - ``tb/acu_tb_faults.svh``
+     - the MBIST fault cases of the mbist run
 
 Clocks and sampling
 -------------------
@@ -81,6 +83,10 @@ The scoreboard judges every verdict when it is sampled.
    * - hit latency
      - In runs and phases without bank conflicts, a verdict other than retry is
        sampled at most 7 edges after acceptance (assertion ``a_hit_bound``).
+   * - exact latency
+     - In the parity purge phase of the conflicts run, every verdict other than retry on
+       the streaming lane is sampled exactly 5 edges after acceptance (assertion
+       ``a_hit_latency``).
    * - arbitration
      - In phases without maintenance, ``req_ready`` returns within 4 cycles to a
        lane that holds a request (assertion ``a_progress``).
@@ -102,7 +108,7 @@ The scoreboard judges every verdict when it is sampled.
 Runs
 ----
 
-All twelve runs take about 2 s together in the simulator, build not included.
+All twelve runs take about 5 s together in the simulator, build not included.
 
 .. list-table::
    :header-rows: 1
@@ -156,19 +162,21 @@ All twelve runs take about 2 s together in the simulator, build not included.
        16 entries then drops and ``LOG_OVERFLOW``, one logged deny per cycle with each
        lane taking its turn, pop, ``apb_irq`` for the log and for ``CMD_DONE``,
        counters cleared by a write.
-   * - ``+test=mbist``
+   * - ``+test=mbist +fault=stuck0,stuck1,alias``
      - MBIST started under traffic on all lanes with ``MBIST_IRQ_EN`` set and a page
        locked, MBIST with a miss outstanding whose fill arrives during the drain, and
-       MBIST from idle clocks.
+       MBIST from idle clocks. Then 26 runs with one planted macro fault each (see
+       MBIST fault cases) and a clean run after them.
      - No request accepted from the start until ``MBIST_BUSY`` falls (finding 7),
        ``CMD``, ``DEBUG_CTRL`` and ``MBIST_CTRL`` refused while busy, all macros pass,
        ``MBIST_DONE`` and ``apb_irq``, the lock survives, the request in flight
-       completes.
+       completes. With a fault, ``MBIST_RESULT`` names the faulty macro alone.
    * - ``+test=resets``
      - From a random start state. Random traffic throughout, core reset alone, a
        second core reset during recovery, APB reset alone in a transfer, both resets
        together, an APB reset swept over a transfer in 64 steps of one ``clk`` cycle,
-       and a core reset swept over a write and three reads in 64 steps of two cycles.
+       and a core reset swept over a write, a ``BRIDGE_STATUS`` read and three reads in
+       64 steps of two cycles.
        Every reset has the specification's minimum length (40 ns). Lanes keep their
        requests offered throughout.
      - The reset checks above, an access in the first cycle after each reset (the
@@ -177,7 +185,8 @@ All twelve runs take about 2 s together in the simulator, build not included.
        ``RESET_FLAG`` is cleared, also after a second reset during recovery (findings
        5, 17, 19). Verdicts continue during an APB reset, a write cut by a reset
        either took effect or did not, and a read that ends without ``apb_pslverr``
-       returns the register's value.
+       returns the register's value. The ``BRIDGE_STATUS`` read never ends with
+       ``apb_pslverr``.
    * - ``+test=wake``
      - After 200 idle cycles each time: a hit on each lane, a deny, a parity error
        planted on each lane, a debug read, MBIST, a fill, a lock. Then ``test_mode``
@@ -191,10 +200,13 @@ All twelve runs take about 2 s together in the simulator, build not included.
      - After a warm-up, each subset of two or more lanes shares a page bank, a QP bank
        or both, for 60 requests per lane. Then four lanes on one page and one QP,
        lengths 0, 1, 4096 and 4097 at offsets 0 and 0xFFF, TD 0xFFFF, an unbound QP
-       and an unowned page.
+       and an unowned page. Then a parity error planted in each bank of each cache
+       while lane 1 streams hits on the other cache's bank of the same number.
      - Arbitration assertion throughout the sharing phases (finding 2), malformed
        denies (finding 8), the unbound QP and the unowned page walk once and are
-       denied and logged on every later request (finding 3).
+       denied and logged on every later request (finding 3). Exact hit latency on the
+       streaming lane while the parity purge runs, and ``PARITY_COUNT`` up by at
+       least 8.
    * - ``+test=livelock``
      - QPs 0x001 and 0x401 on lanes 0 and 1 with 20-cycle walks, each lane retrying
        every 100 cycles, lane 1 offset by 50. Then three pages in one set of page bank
@@ -254,8 +266,9 @@ crossing.
        allowed while the lock is held.
    * - Purge in every bank
      - A cached page and a cached QP in each bank are locked, given to another TD and
-       unlocked. The first access after each unlock must miss, then be denied. A QP
-       and a page cached at the same bank and index as the locked key must still hit.
+       unlocked. The first access after each unlock must miss, then be denied. A QP,
+       and two pages filling both ways of the set, cached at the same bank and index
+       as the locked key must still be there (debug read) and hit.
    * - Read racing a fill (finding 9, counterexample 4)
      - Lane 1 accepted from 3 cycles before to 8 after the fill edge. One walk per
        page, ``PARITY_COUNT`` unchanged, a later request allowed, and the page never in
@@ -265,6 +278,67 @@ crossing.
        one more refused with no retry with cause 1 for its page, the locked pages
        still locked, then that lock acknowledged after one unlock. Four QP locks and a
        refused fifth, ``TRACKER_STATUS`` at each end.
+
+MBIST fault cases
+-----------------
+
+The SRAM models can plant one fault in one macro, chosen at run time. The settings
+are held in ``acu_sram_activity_pkg``, and without a fault plusarg the models behave
+exactly as before. Each model takes its macro number from its own instance path at
+time zero (``bank[b]``, and ``way0`` or ``way1`` for a page macro), which holds in the
+RTL and in the flattened netlist alike. The fault cases fail unless the twelve models have
+taken the twelve numbers once each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plusarg
+     - Effect
+   * - ``+fault=stuck0,stuck1,alias``
+     - the kinds to plant, in this order: a cell stuck at 0, a cell stuck at 1, and
+       an address that reaches another word instead of its own
+   * - ``+fault_macro=N``
+     - only macro N. With a single kind this also plants the fault from time zero in
+       any run, so ``+test=mbist +fault=stuck1 +fault_macro=4`` must fail.
+   * - ``+fault_word=W``, ``+fault_bit=B``, ``+fault_alias=A``
+     - the faulty cell, and the address that reaches word W, for every case
+
+Without these three, macro N (place k among the macros of its size, width w) gets a
+stuck-at-0 cell at word 85N mod 256 and bit 11k mod w, and a stuck-at-1 cell at word
+255 minus that and bit w-1 minus that. The positions include words 0 and 255, bit 0
+and the top bit. The address faults are placed in macro 5 (address 59 reaches word
+134) and in macro 10 (address 195 reaches word 14), so the alias lies below its word
+in one and above it in the other. The bench keeps every key that it sends off these
+words.
+
+Each case runs as follows:
+
+* The fault is planted. A stuck-at-1 cell is shown on the debug port by writing 0 to
+  its word and reading it back, and an alias by writing at the alias address and
+  reading the pattern at the word.
+* ``CTRL.MBIST_IRQ_EN`` is set in every other case. MBIST is started, and a request
+  is then offered on every lane and held.
+* No request may be accepted until ``MBIST_BUSY`` reads 0. ``MBIST_FAIL``,
+  ``MBIST_DONE`` and ``INIT_DONE`` must then be set, ``MBIST_RESULT`` must equal
+  exactly the faulty macro's bit, and ``apb_irq`` must follow ``MBIST_IRQ_EN``.
+  After ``MBIST_DONE`` is cleared, ``MBIST_FAIL`` stays set and ``apb_irq`` is low.
+* The held requests, whose entries were cached before the run, must first get retry
+  with cause 0 and then be allowed. A page locked before the first case must get
+  retry with cause 1, and ``TRACKER_STATUS`` must still show its lock.
+
+After the last case a run without a fault must pass with ``MBIST_RESULT`` at zero, and
+the page is unlocked and allowed. March C- as the block runs it is therefore shown to
+find a stuck-at-0 and a stuck-at-1 cell in each of the twelve macros, and an address
+that reaches another word in a 256x64 and a 256x32 macro, with the alias above and
+below its word. These faults are not planted, so the bench shows nothing about them:
+
+* transition, coupling, stuck-open and retention faults;
+* an address that reaches no word or several words, and faults in two macros at once;
+* faults in the MBIST compare logic or in the wiring between the macros and the core.
+
+A key whose entry lies in the faulty word is never sent after a failed run, because
+the specification does not state the verdict for it.
 
 Figures
 -------
@@ -313,18 +387,31 @@ No check fails on the current RTL. What the bench does not reach:
   treated as lost, not as accepted in reset.
 * The idle, one_lane and full_load runs need the macro models to count chip enables.
   If the counter does not move they fail rather than pass on nothing.
-* The mutant check catches 26 of 30 mutants over all modules and all 20 in control
-  logic (run mut2). The invalidation run now reads every purged word back over the
-  debug port, since a purge writes the all-zero word, which caught the mutant that
-  changed that word. Four survive:
+* The mutant check catches 29 of 30 mutants over all modules and all 20 in control
+  logic. The invalidation run reads every purged word back over the debug port, since
+  a purge writes the all-zero word. Three mutants needed sharper checks:
 
-  - a QP purge in bank 1 also purging the page set at that index. The invalidation
-    run checks, after each QP lock, that a page cached at the same bank and index is
-    still there, both by a debug read and by a hit, and the mutant still passes it.
-    We have not yet found why, so this stays open as a weakness of the bench;
-  - a parity scrub of one cache also marking the other cache's bank busy, which only
-    delays a lane by a cycle;
-  - a parity event of lane 1 dropped from the register clock enable, in a cycle where
-    the counted retry opens that gate anyway;
-  - the APB bridge's abort on a core reset, for which a sweep of core resets over a
-    write and three reads found no difference at the ports.
+  - A QP purge in bank 1 that also purges the page set at its index. The stray page
+    write uses the page bank's address and write data registers as they stand, because
+    they load only when maintenance claims the page bank, and the mutant claims only
+    the QP bank. With one page cached at that index, the registers still held that
+    page's own fill, and the write put back what the set already held. The invalidation
+    run now caches two pages in the set, the second one last. A replay of the second
+    fill then clears the first page, which the debug read and the hit both catch.
+  - A QP parity purge that also holds lanes off the page bank of the same number. The
+    conflicts run plants a parity error in every bank of both caches while lane 1
+    streams hits on the other cache's bank of that number. Each verdict of lane 1 must
+    come exactly 5 cycles after acceptance (assertion ``a_hit_latency``).
+  - A bridge abort that also fires in the release state. When the core reset arrives
+    while the bridge waits for the acknowledge to fall, the mutant ends the next
+    transfer one ``pclk`` cycle early with ``apb_pslverr``. The core reset sweep now
+    reads ``BRIDGE_STATUS`` right after the write, and that read must end without
+    ``apb_pslverr``.
+
+  One survives, lane 1's parity event dropped from the register clock enable. It
+  changes nothing at the ports, because a lane registers its parity event and its
+  verdict at the same edge, and the verdict opens the gate in every cycle that the
+  parity event does. ``make mutant-proofs`` proves this. It compares the clock control
+  with a copy made from the RTL with the mutation, both fed by the four lane checks
+  with free inputs and free lane clocks, and every gate enable must be equal in every
+  cycle from a start of zeros. A cover shows that the parity event is reached.

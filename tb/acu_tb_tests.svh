@@ -1812,7 +1812,7 @@
       "refmodel":     run_refmodel();
       "invalidation": run_invalidation();
       "registers":    run_registers();
-      "mbist":        run_mbist();
+      "mbist":        begin run_mbist(); mbist_fault_cases(); end
       "resets":       run_resets();
       "wake":         run_wake();
       "conflicts":    run_conflicts();

@@ -76,5 +76,6 @@ module sohag_acu_tb;
   `include "acu_tb_env.svh"
   `include "acu_tb_apb.svh"
   `include "acu_tb_tests.svh"
+  `include "acu_tb_faults.svh"
 
 endmodule

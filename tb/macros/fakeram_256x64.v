@@ -9,13 +9,39 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  integer    macro_number;
+
+  initial macro_number = acu_sram_activity_pkg::register_macro($sformatf("%m"), 1'b1);
+
+  // PLANTED FAULTS
+  function automatic [7:0] cell_address(input [7:0] address);
+    cell_address = address;
+    if (acu_sram_activity_pkg::fault_macro == macro_number &&
+        acu_sram_activity_pkg::fault_kind == acu_sram_activity_pkg::FAULT_ALIAS &&
+        address == acu_sram_activity_pkg::fault_alias[7:0]) begin
+      cell_address = acu_sram_activity_pkg::fault_word[7:0];
+    end
+  endfunction
+
+  function automatic [63:0] cell_read(input [7:0] address);
+    cell_read = mem[address];
+    if (acu_sram_activity_pkg::fault_macro == macro_number &&
+        address == acu_sram_activity_pkg::fault_word[7:0] &&
+        acu_sram_activity_pkg::fault_bit >= 0 && acu_sram_activity_pkg::fault_bit < 64) begin
+      case (acu_sram_activity_pkg::fault_kind)
+        acu_sram_activity_pkg::FAULT_STUCK0: cell_read[acu_sram_activity_pkg::fault_bit] = 1'b0;
+        acu_sram_activity_pkg::FAULT_STUCK1: cell_read[acu_sram_activity_pkg::fault_bit] = 1'b1;
+        default: ;
+      endcase
+    end
+  endfunction
 
   // Read data is the word held before the edge, also on a write, and unknown when the macro is not enabled.
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      rd_out <= cell_read(cell_address(addr_in));
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[cell_address(addr_in)] <= wd_in;
       end
     end else begin
       rd_out <= {64{1'bx}};
