@@ -2,9 +2,10 @@ Design review
 =============
 
 The specification was reviewed before design work by working concrete cases through it,
-and findings 15 to 19 came from a later reading of it. Each row gives the failing case,
-the fix now in the specification (``doc/plan.rst`` and ``doc/interface.rst``) and the
-test or run that covers it.
+and findings 15 to 19 came from a later reading of it. Findings 20 to 23 came from the
+closure runs and the bench work that followed them. Each row gives the failing case,
+the fix (in the specification, ``doc/plan.rst`` and ``doc/interface.rst``, or for the
+later rows in the flow or the bench) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,33 @@ test or run that covers it.
        (``reset_n_early``). The DMA engines share ``rst_n`` or drop outstanding
        requests on it, as an integration rule.
      - ``+test=resets``
+   * - 20
+     - Scan chains stitched by location before the clock tree stepped onto a later leaf
+       clock (up to 52 ps) in 2,529 shift paths, which took 3,464 of 4,958 hold cells.
+     - minor
+     - After the tree, each chain is put in order of leaf clock arrival, latest first
+       (``flow/scan_order.tcl``).
+     - ``make hold-report``, ``runs/hold_repair.rst``, scan shift check
+   * - 21
+     - Every input has a minimum delay of 0 from the mean clock arrival, so each input
+       bit needs about 33 ps of hold delay at FF (1,291 hold cells). Port registers may
+       not move more than 5% of the period from the mean, so the tree cannot absorb it.
+     - minor
+     - None in the block. The zero hold budget stays, and the cells are counted in
+       ``make hold-report``. A positive minimum input delay from the chip would remove
+       them.
+     - ``make hold-report``, sign-off slack and clocks checks
+   * - 22
+     - A stray page purge that rides on a QP purge writes the page bank's held address
+       and data registers, which still held the last page fill, so the bench's single
+       cached page was rewritten unchanged and the fault went unseen.
+     - minor
+     - The invalidation run fills both ways of the set, the second last, so a replayed
+       fill clears the first page. The design is unchanged.
+     - ``+test=invalidation``, mutant check
+   * - 23
+     - MBIST was shown only on good macros.
+     - minor
+     - The bench's SRAM models plant a stuck-at-0 or stuck-at-1 cell or an aliased word
+       chosen at run time, one macro at a time.
+     - ``+test=mbist +fault=stuck0,stuck1,alias`` on the RTL and both netlists
