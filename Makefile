@@ -40,22 +40,49 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
 # SIGN-OFF
-# The whole flow to GDS, the hand-off views, the sign-off command and the project's own checks.
-# Both parts run before the result is judged, so one failure does not hide the other.
+# The whole flow to GDS, the hand-off views, the sign-off command, the project's own checks, the
+# hold cell report and a read-back of the views. Every part runs before the result is judged, so
+# one failure does not hide another.
 .PHONY: signoff handoff
 signoff: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) handoff
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) hold-report || status=1; \
+	$(MAKE) handoff-check || status=1; \
+	$(MAKE) handoff-manifest || status=1; \
 	exit $$status
 
+# The worst setup and hold path of each mode, from the last whole sign-off run.
+WORST_PATHS_LABEL ?= $(shell git rev-parse --short HEAD)
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/full --label "$(WORST_PATHS_LABEL)" --out runs/worst_paths_excerpt.rst
+
+# HAND-OFF
+# The manifest is written again after the sign-off run, so that it names that run's verdict.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECK := $(BUILD)/handoff_check
+
+.PHONY: handoff-manifest handoff-check
 handoff: views
-	@mkdir -p $(BUILD)/handoff
-	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/handoff/sohag_acu.gds
-	cp $(FLOW_RESULTS)/views/sohag_acu.lef $(FLOW_RESULTS)/views/sohag_acu.v $(FLOW_RESULTS)/views/sohag_acu_*.lib \
-		$(FLOW_RESULTS)/views/sohag_acu_*.spef $(BUILD)/handoff/
-	cp constraints/*.sdc $(BUILD)/handoff/
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/$(FLOW_DESIGN).gds
+	cp $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN).v $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).spef) $(HANDOFF)/
+	$(MAKE) handoff-manifest
+
+handoff-manifest:
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff/full/report.json
+
+# Reads the hand-off folder as chip integration would. It needs a routed layout, so CI leaves it out.
+handoff-check:
+	status=0; \
+	$(PYTHON) tests/handoff/check_sdc.py --handoff $(HANDOFF) --out $(HANDOFF_CHECK)/sdc || status=1; \
+	$(PYTHON) tests/handoff/read_views.py --handoff $(HANDOFF) --out $(HANDOFF_CHECK)/views || status=1; \
+	exit $$status
 
 ci-early: $(FLOW_RESULTS)/2_1_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/2_1_gpl.def --out $(CI_OUT)/early

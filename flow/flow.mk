@@ -116,17 +116,34 @@ $(FLOW_RESULTS)/route.png: $(FLOW_RESULTS)/5_route.odb flow/image.tcl
 # HAND-OFF VIEWS
 FLOW_VIEWS := $(FLOW_RESULTS)/views
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(FLOW_MODES),$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(mode).sdc)
 
 .PHONY: views
-views: $(VIEW_LIBS)
+views: $(VIEW_LIBS) $(VIEW_SDCS)
 
 $(FLOW_VIEWS)/constraints/stamp: $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
 	for file in $(FLOW_SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	touch $@
 
+# The session of the first corner also writes the abstract and the netlist.
 $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/constraints/stamp flow/views.tcl tools/pnr_extract.tcl
 	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/views_$*.log flow/views.tcl
+
+# One mode's constraints as read at the slow and at the fast corner. The fast session also
+# records the clock arrivals at both corners' reference pins, for the join below.
+.PRECIOUS: $(FLOW_VIEWS)/sdc/%_ss.sdc $(FLOW_VIEWS)/sdc/%_ff.sdc
+$(FLOW_VIEWS)/sdc/%_ss.sdc: $(VIEW_LIBS) $(FLOW_SDC_FILES) flow/write_sdc.tcl
+	@mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_CORNER=ss openroad -no_splash -exit -threads $(FLOW_THREADS) flow/write_sdc.tcl \
+		> $(FLOW_LOGS)/views_sdc_$*_ss.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_sdc_$*_ss.log; exit 1; }
+
+$(FLOW_VIEWS)/sdc/%_ff.sdc: $(FLOW_VIEWS)/sdc/%_ss.sdc
+	VIEW_MODE=$* VIEW_CORNER=ff VIEW_OTHER_SDC=$< openroad -no_splash -exit -threads $(FLOW_THREADS) flow/write_sdc.tcl \
+		> $(FLOW_LOGS)/views_sdc_$*_ff.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_sdc_$*_ff.log; exit 1; }
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(FLOW_VIEWS)/sdc/%_ss.sdc $(FLOW_VIEWS)/sdc/%_ff.sdc scripts/merge_sdc.py
+	$(PYTHON) scripts/merge_sdc.py --slow $< --fast $(word 2,$^) --fast-arrivals $(FLOW_VIEWS)/sdc/$*_ff.arrivals --out $@
 
 # HOLD CELL REPORT
 .PHONY: hold-report

@@ -19,21 +19,22 @@ foreach macro $::env(FLOW_MACROS) {
 read_db $results/6_final.odb
 set block [ord::get_db_block]
 
-# CONSTRAINTS
-# The copy of the constraints leaves out set_driving_cell, whose delay would otherwise be
-# counted into every arc of the model.
-set ::clock_tree_built 1
-read_sdc $views/constraints/[file tail $::env(FLOW_SDC)]
+# PARASITICS OF THIS CORNER
 source $platform/setRC.tcl
 source tools/pnr_extract.tcl
-
-# PARASITICS OF THIS CORNER
 write_spef $views/$::env(FLOW_DESIGN)_$corner.spef
+
+# CONSTRAINTS
+# The copy of the constraints leaves out set_driving_cell, whose delay would otherwise be
+# counted into every arc of the model. It is read after extraction, because the port budgets
+# are measured on the routed tree as the file is read.
+set ::clock_tree_built 1
+read_sdc $views/constraints/[file tail $::env(FLOW_SDC)]
 
 # TIMING VIEW
 write_timing_model -library_name $::env(FLOW_DESIGN)_$corner $views/$::env(FLOW_DESIGN)_$corner.lib
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT AND NETLIST
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(FLOW_DESIGN).lef
   set fill {}
@@ -45,5 +46,4 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
     }
   }
   write_verilog -remove_cells $fill $views/$::env(FLOW_DESIGN).v
-  write_sdc $views/$::env(FLOW_DESIGN).sdc
 }
