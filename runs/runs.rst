@@ -121,3 +121,31 @@ given in its record.
      - 1.67%
      - 0.297
      - `third_signoff.rst <third_signoff.rst>`_
+   * - full4
+     - 2e98736
+     - sign-off
+     - +34.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 55,709
+     - 53.9% placed
+     - 1.71%
+     - 0.292
+     - `closure_signoff.rst <closure_signoff.rst>`_
+   * - scan-order
+     - b9a9f24
+     - partial sign-off (structure, crossings, slack, electrical, clocks)
+     - +50.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,257
+     - 53.9% placed
+     - 2.33%
+     - 0.307
+     - `hold_repair.rst <hold_repair.rst>`_
