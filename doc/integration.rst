@@ -12,6 +12,11 @@ Ports and budgets
 Each budget is the part of the 943 ps cycle that the logic outside the block may use,
 given as an input or output delay on ``clk``. The block uses the rest, less 28 ps of
 uncertainty. Lane buses are flattened, lane ``i`` in bits ``[W*i+W-1 : W*i]``.
+Every port also has a minimum delay of 0 from the same reference, so the chip may change
+an input at the clock edge and needs no hold time from the block's outputs. The block
+holds its inputs with its own hold cells (about 1,300 in the final layout). Delays count
+from the mean clock arrival at the block's registers, so a top timed from the block's
+Liberty view must be held to these budgets rather than to the view's own arcs.
 
 .. list-table::
    :header-rows: 1

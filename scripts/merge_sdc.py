@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Join the constraints written at the slow and the fast corner into one self-contained SDC."""
 import argparse
+from collections import Counter
 import re
 import sys
 from pathlib import Path
@@ -12,6 +12,13 @@ LIBRARY = re.compile(r"^(set_driving_cell) -library \S+")
 
 def read_lines(path):
     return [LIBRARY.sub(r"\1", line) for line in path.read_text().splitlines()]
+
+
+def port_key(line):
+    """A line without its reference pin, and a port delay also without its value."""
+    line = REFERENCE.sub("", line)
+    match = PORT_DELAY.match(line)
+    return line[:match.start(2)] + line[match.end(2):] if match else line
 
 
 def read_arrivals(path):
@@ -48,7 +55,7 @@ def shifted(slow_line, fast_line, arrivals, number):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--slow", type=Path, required=True, help="SDC written at the setup corner")
     parser.add_argument("--fast", type=Path, required=True, help="SDC written at the hold corner")
     parser.add_argument("--fast-arrivals", type=Path, required=True,
@@ -68,11 +75,21 @@ def main():
     # setup at SS and hold at FF are timed exactly as with the committed constraints.
     joined = ["# Port delays count from the clock arrival at their reference pin, the register nearest the mean",
               "# arrival at SS. The -min delays are offset to the register nearest the mean at FF. Times are in ps."]
-    for number, (slow_line, fast_line) in enumerate(zip(slow, fast), 1):
-        if REFERENCE.sub("", slow_line) != REFERENCE.sub("", fast_line):
-            sys.exit(f"line {number} differs between the corners:\n  {slow_line}\n  {fast_line}")
+    # The timer writes some groups of lines, such as the derates of several library cells, in
+    # an order of its own, so the two files are compared as sets of lines and each port delay
+    # of the slow file is paired with the fast file's line for the same port and edge.
+    slow_keys = Counter(map(port_key, slow))
+    fast_keys = Counter(map(port_key, fast))
+    if slow_keys != fast_keys:
+        differ = sorted(((slow_keys - fast_keys) + (fast_keys - slow_keys)).elements())
+        sys.exit("the two corners disagree on " + "\n  ".join([""] + differ[:6]))
+    fast_delays = {port_key(line): line for line in fast if PORT_DELAY.match(line)}
+    for number, slow_line in enumerate(slow, 1):
         match = PORT_DELAY.match(slow_line)
-        joined.append(shifted(slow_line, fast_line, arrivals, number) if match and match.group(4) == "min" else slow_line)
+        if match and match.group(4) == "min":
+            joined.append(shifted(slow_line, fast_delays[port_key(slow_line)], arrivals, number))
+        else:
+            joined.append(slow_line)
 
     args.out.write_text("\n".join(joined) + "\n")
     return 0
