@@ -149,3 +149,17 @@ given in its record.
      - 2.33%
      - 0.307
      - `hold_repair.rst <hold_repair.rst>`_
+   * - full5
+     - 4ea41fe
+     - sign-off (whole, fresh clone)
+     - +50.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 51,341
+     - 53.9% placed
+     - 2.33%
+     - 0.365
+     - `closure_signoff.rst <closure_signoff.rst>`_
