@@ -161,5 +161,5 @@ given in its record.
      - 51,341
      - 53.9% placed
      - 2.33%
-     - 0.365
+     - 0.307
      - `closure_signoff.rst <closure_signoff.rst>`_
