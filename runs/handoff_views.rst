@@ -208,6 +208,29 @@ a session of its own. The FF view carries the fast clock-to-output:
      - 229.2 to 247.7
      - 119.3 to 125.8
 
+Release layout
+--------------
+
+``make signoff`` now ends with ``make handoff-check``, and the whole run full5 (4ea41fe, from a
+fresh clone) built and read the views of the release layout. Every line passed::
+
+    mode   check         worst source  worst gen.  TNS source  TNS gen. ports max port diff  result
+    func   setup at SS          39.22       39.22        0.00      0.00   764         0.000  pass
+    func   hold at FF           11.72       11.72        0.00      0.00   764         0.000  pass
+    shift  setup at SS        4536.46     4536.46        0.00      0.00   764         0.000  pass
+    shift  hold at FF           17.16       17.16        0.00      0.00   764         0.000  pass
+    mbist  setup at SS          54.42       54.42        0.00      0.00   764         0.000  pass
+    mbist  hold at FF            8.65        8.65        0.00      0.00   764         0.000  pass
+    lef size                     pass  214.056 x 133.92 um, die 214.056 x 133.920 um
+    lef signal pins              pass  764 (east 118, north 512, south 132, west 2)
+    liberty arcs alike           pass  Reg_Clk_to_Q 338, hold 582, max_clock_tree_path 2, ...
+    top setup at SS              pass  worst 178.1 ps over 14 block pins
+    top hold at FF               pass  worst 45.1 ps over 14 block pins
+    clock to verdict_valid[0]    pass  SS 525.1 to 589.3 ps, FF 295.2 to 319.9 ps
+
+The slacks in the first lines come from the router's extraction, which the views carry.
+Sign-off's own extraction of the same layout gave +50.4 ps of setup and +11.7 ps of hold.
+
 What was not checked
 --------------------
 
