@@ -202,34 +202,45 @@ Power
 -----
 
 Power is taken at SS (0.63 V, 100 C) from the testbench runs ``idle``, ``one_lane`` and
-``full_load`` on the final netlist with extracted parasitics. The ratio is the
-standard-cell power of a run over that of ``full_load``. The specification limits it to
-15% when idle and 40% with one lane, and no macro chip enable may be asserted in an
-idle cycle. The figures of the final run are in the README.
+``full_load`` on the final netlist with the sign-off run's extracted parasitics
+(``make own-checks``, run full5 on 4ea41fe). The ratio is the standard-cell power of a run
+over that of ``full_load``. The specification limits it to 15% when idle and 40% with one
+lane, and no macro chip enable may be asserted in an idle cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Standard cells (mW)
-     - Macros (mW)
-     - Total (mW)
+     - of which leakage (mW)
+     - Macros, estimate (mW)
+     - Total, estimate (mW)
      - Ratio
    * - ``idle``
-     - see README
-     - see README
-     - see README
-     - see README
+     - 0.49
+     - 0.39
+     - 0
+     - 0.49
+     - 3.1%
    * - ``one_lane``
-     - see README
-     - see README
-     - see README
-     - see README
+     - 5.13
+     - 0.38
+     - 7.8
+     - 12.9
+     - 33.2%
    * - ``full_load``
-     - see README
-     - see README
-     - see README
+     - 15.47
+     - 0.36
+     - 31.2
+     - 46.7
      - 100%
+
+The macro column is the specification's 3.0 mW for each active 256x64 macro and 1.8 mW
+for each active 256x32 macro, at the chip-enable rate that the bench measures: all twelve
+in every cycle under full load, the two page macros of one bank and one QP macro with one lane,
+and none when idle. The macros' own Liberty view gives 35.8 mW in both loaded runs and
+1.5 mW idle whatever their activity, so it is left out of the table. The sign-off
+command's power figure (84.2 mW under full load) adds both.
 
 Estimates
 ---------
@@ -283,6 +294,6 @@ The Liberty views are written from the functional constraints. Pin positions, bu
 chain lengths in these notes come from the same layout, and ``make integration-tables``
 writes them again after the final run.
 
-The block is not signed off until the README says so. Until then the views come from
-the best routed database, and the open items stand in ``signoff/pending`` with their
-figures.
+The block is signed off at release 1.0 (the README names the commit and the runs). The
+views handed off are the ones that ``make signoff`` builds from that commit, and
+``make handoff-check`` reads them back as described in ``runs/handoff_views.rst``.
