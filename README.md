@@ -55,10 +55,9 @@ estimates ([doc/integration.rst](doc/integration.rst)).
 | one_lane | 5.13 mW | 7.8 mW | 12.9 mW | 33.2% |
 | full_load | 15.47 mW | 31.2 mW | 46.7 mW | 100% |
 
-Hold cells number 2,143 (4.2% of the placed
-cells), down from 4,958 once scan chains were ordered by clock arrival
-([runs/hold_repair.rst](runs/hold_repair.rst)). The worst paths and what limits them are in
-[runs/worst_paths.rst](runs/worst_paths.rst).
+Hold cells number 2,143 (4.2% of the placed cells), down from 4,958 once scan chains
+were ordered by clock arrival ([runs/hold_repair.rst](runs/hold_repair.rst)). The worst
+paths and what limits them are in [runs/worst_paths.rst](runs/worst_paths.rst).
 
 ### Open
 
