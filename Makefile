@@ -3,22 +3,30 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-BUILD := build
-STAMPS := $(BUILD)/stamps
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# SPEED GRADE
+# GRADE=1g15 builds and judges the 1.15 GHz grade from the same files, in build/1g15. The 1.06 GHz grade has
+# no suffix and builds in build/.
+GRADE ?=
+GRADE_NAME := sohag_acu$(if $(GRADE),_$(GRADE))
+DESIGN_JSON := design$(if $(GRADE),_$(GRADE)).json
+BUILD := build$(if $(GRADE),/$(GRADE))
+STAMPS := $(BUILD)/stamps
+export GRADE
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: all ci ci-function ci-early FORCE
 all: place
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/sohag_acu.toml
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # STAMPS
 $(STAMPS)/rtl.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ design.json $(RTL_FILES)
+	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -75,13 +83,13 @@ handoff: views
 	$(MAKE) handoff-manifest
 
 handoff-manifest:
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff/full/report.json
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff/full/report.json --design-json $(DESIGN_JSON)
 
 # Reads the hand-off folder as chip integration would. It needs a routed layout, so CI leaves it out.
 handoff-check:
 	status=0; \
-	$(PYTHON) tests/handoff/check_sdc.py --handoff $(HANDOFF) --out $(HANDOFF_CHECK)/sdc || status=1; \
-	$(PYTHON) tests/handoff/read_views.py --handoff $(HANDOFF) --out $(HANDOFF_CHECK)/views || status=1; \
+	$(PYTHON) tests/handoff/check_sdc.py --handoff $(HANDOFF) --source-name $(GRADE_NAME) --out $(HANDOFF_CHECK)/sdc || status=1; \
+	$(PYTHON) tests/handoff/read_views.py --handoff $(HANDOFF) --design-json $(DESIGN_JSON) --out $(HANDOFF_CHECK)/views || status=1; \
 	exit $$status
 
 ci-early: $(FLOW_RESULTS)/2_1_gpl.odb

@@ -1,5 +1,7 @@
 PYTHON ?= python3
 BUILD ?= build
+GRADE_NAME ?= sohag_acu
+DESIGN_JSON ?= design.json
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_RESULTS ?= $(BUILD)/flow
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -33,8 +35,8 @@ CHECK_SPEF ?=
 CHECK_SPEF_SEARCH := $(wildcard $(FLOW_RESULTS)/$(CHECK_STAGE).spef) \
 	$(shell ls -t $(BUILD)/signoff/*/parasitics/SS.spef 2>/dev/null)
 CHECK_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
-CHECK_SDC ?= constraints/sohag_acu_func.sdc
-CHECK_CLOCK_NS ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CHECK_SDC ?= constraints/$(GRADE_NAME)_func.sdc
+CHECK_CLOCK_NS ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 CHECK_OPENROAD ?= taskset -c $(CHECK_CPUS) openroad -no_splash -exit
 
 # SIMULATION MODELS

@@ -1,4 +1,11 @@
-set core_period 943
+# CORE PERIOD
+# A speed grade's mode file sets core_grade_period and then reads this one.
+if {[info exists core_grade_period]} {
+  set core_period $core_grade_period
+} else {
+  set core_period 943
+}
+
 set shift_mode 0
 set constraints_dir [file dirname [info script]]
 

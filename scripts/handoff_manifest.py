@@ -39,14 +39,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True, help="report.json of the full sign-off run")
+    parser.add_argument("--design-json", type=Path, default=Path("design.json"))
     args = parser.parse_args()
+    design = json.loads(args.design_json.read_text())
 
     manifest = args.handoff / "manifest.json"
     files = sorted(path for path in args.handoff.iterdir() if path.is_file() and path != manifest)
     # Untracked files count too, because they can change what the build reads.
     changes = git("status", "--porcelain")
     record = {
-        "design": json.loads(Path("design.json").read_text())["top"],
+        "design": design["top"],
+        "clocks": {clock["port"]: clock["period_ns"] for clock in design["clocks"]},
         "commit": git("rev-parse", "HEAD"),
         "tree_clean": not changes,
         "changed_files": changes.splitlines(),

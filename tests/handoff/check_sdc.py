@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--design", default="sohag_acu")
+    parser.add_argument("--source-name", default="sohag_acu", help="committed mode files are NAME_MODE.sdc")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "mbist"])
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--jobs", type=int, default=2)
@@ -96,7 +97,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for mode in args.modes:
             for corner, side, _ in CHECKS:
-                sources = {"source": args.constraints / f"{args.design}_{mode}.sdc",
+                sources = {"source": args.constraints / f"{args.source_name}_{mode}.sdc",
                            "generated": sdc_dir / f"{args.design}_{mode}.sdc"}
                 for role, sdc in sources.items():
                     sessions[mode, corner, role] = pool.submit(run_session, args, mode, corner, side, role, sdc)

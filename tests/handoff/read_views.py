@@ -68,10 +68,11 @@ def main():
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--design", default="sohag_acu")
+    parser.add_argument("--design-json", type=Path, default=Path("design.json"))
     parser.add_argument("--timeout", type=int, default=1800, help="s per session")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(args.design_json.read_text())
     clocks = sorted(clock["port"] for clock in design["clocks"])
     die = (float(os.environ["FLOOR_CORE_WIDTH"]) + 2 * float(os.environ["FLOOR_CORE_MARGIN"]),
            float(os.environ["FLOOR_CORE_HEIGHT"]) + 2 * float(os.environ["FLOOR_CORE_MARGIN"]))
