@@ -191,3 +191,32 @@ Exceptions
 
 The core period is 943 ps in func and mbist and 10 ns in shift, and the bounds follow it. There are no clock
 groups and no full false paths, so every crossing and every asynchronous input keeps a bound.
+
+Speed grades
+------------
+
+The block is built in two grades from the same RTL, floorplan and constraints. The 1.15 GHz grade has mode
+files of its own, which set the core period to 870 ps and then read the files above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Mode files
+     - ``clk`` in func and mbist
+     - Build
+   * - 1.06 GHz
+     - ``constraints/sohag_acu_{func,mbist,shift}.sdc``
+     - 943
+     - ``make ...``, in ``build/``
+   * - 1.15 GHz
+     - ``constraints/sohag_acu_1g15_{func,mbist,shift}.sdc``
+     - 870
+     - ``make ... GRADE=1g15``, in ``build/1g15/``
+
+Every port budget, the uncertainty and the shift and APB periods are the same in both grades, in
+picoseconds, so the block drops into the same place in the chip. At 870 ps the request lanes keep
+870 - 425 - 28 = 417 ps to the first register, the verdicts 462 ps from the last one and the walker port
+372 ps each way. The reset bounds and the crossing bounds follow the core period, and the scan ports on
+``clk`` get 435 ps outside shift.
+

@@ -3,7 +3,8 @@ Design review
 
 The specification was reviewed before design work by working concrete cases through it,
 and findings 15 to 19 came from a later reading of it. Findings 20 to 23 came from the
-closure runs and the bench work that followed them. Each row gives the failing case,
+closure runs and the bench work that followed them. Findings 24 to 26 came from a review
+of the plan for the 1.15 GHz grade, before its first run. Each row gives the failing case,
 the fix (in the specification, ``doc/plan.rst`` and ``doc/interface.rst``, or for the
 later rows in the flow or the bench) and the test or run that covers it.
 
@@ -189,3 +190,28 @@ later rows in the flow or the bench) and the test or run that covers it.
      - The bench's SRAM models plant a stuck-at-0 or stuck-at-1 cell or an aliased word
        chosen at run time, one macro at a time.
      - ``+test=mbist +fault=stuck0,stuck1,alias`` on the RTL and both netlists
+   * - 24
+     - The chip keeps 425 ps on ``req_valid``. With the lane budgets given as shares of a
+       shorter period the block is timed at less, and the lane root gates, which
+       ``req_valid`` enables, pass in sign-off and miss in the chip.
+     - serious
+     - The grade keeps the port budgets of the 1.06 GHz grade in picoseconds, so the lane
+       gate enables meet 870 ps with 425 ps taken outside.
+     - Sign-off slack check of the 1.15 GHz grade on the lane gate enables and the
+       ``req_*`` paths, gating slack per root gate in ``runs/grade_1g15.rst``
+   * - 25
+     - The spare hit-latency cycles (5 of 7 are used) cannot buy time. The bench checks
+       the hit latency at exactly 5 cycles, and a register at the macro outputs would
+       give 6, fail ``full_load`` and ``one_lane`` and take away the power workload.
+     - serious
+     - No pipeline change. The grade keeps the cycle behaviour of the 1.06 GHz grade.
+     - The bench, unchanged, in the sign-off runs of both grades
+   * - 26
+     - The datapath gate enable had 84 ps of slack at 943 ps, so about 11 ps at 870 ps,
+       and sizing or threshold swaps do little on a wire-bound OR tree.
+     - serious
+     - Named as the first hazard of the grade, with its own levers (an earlier enable,
+       gate placement, a datapath gate split by region), to be taken in that order if
+       the slack check fails.
+     - Sign-off slack check of the 1.15 GHz grade, gating slack per root gate in
+       ``runs/grade_1g15.rst``

@@ -195,12 +195,18 @@ reports the count in six bits, which covers 32.
 Clocks and modes
 ----------------
 
-========  ===================================  =========================================
-Clock     Period                               Relation
-========  ===================================  =========================================
-``clk``   943 ps (func, mbist), 10 ns (shift)  28 ps setup and 10 ps hold uncertainty
-``pclk``  10 ns                                asynchronous to ``clk``
-========  ===================================  =========================================
+========  ==========================================  ======================================
+Clock     Period                                      Relation
+========  ==========================================  ======================================
+``clk``   943 ps (func, mbist), 10 ns (shift)         28 ps setup and 10 ps hold uncertainty
+          870 ps (func, mbist) in the 1.15 GHz grade
+``pclk``  10 ns                                       asynchronous to ``clk``
+========  ==========================================  ======================================
+
+A 1.15 GHz grade of the block runs ``clk`` at 870 ps in func and mbist. It is built from
+the same RTL, floorplan, power grid and bump map, keeps the cycle behaviour and every port
+budget of the 1.06 GHz grade in picoseconds, and has its own mode files and sign-off
+configuration (``doc/constraints.rst``, Speed grades).
 
 ======  ===========================  ==================================================
 Mode    ``test_mode``, ``scan_en``   What is timed
@@ -267,6 +273,13 @@ estimate 65 to 100 ps of slack. The lane gates therefore stand at the north end 
 cluster, and the trees below them are held to about 230 ps. The gating-check slack of
 every root gate is recorded in the run table after each clock tree build. The other
 enables come from registers inside the block and have most of a cycle.
+
+At 870 ps the lane enables lose 73 ps, because ``req_valid`` keeps its 425 ps. The
+datapath enable, an OR of sources spread over the whole block, had the least slack at
+943 ps (84 ps in sign-off) and keeps about 11 ps before any repair. Its levers, in the
+order we take them, are an earlier enable where the behaviour allows it, a gate placed at
+the centroid of its sources with a short tree below it, and a datapath gate split by
+region. ``runs/grade_1g15.rst`` gives the slack that each root gate reached.
 
 Resets
 ------
