@@ -16,7 +16,7 @@ export GRADE
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: all ci ci-function ci-early FORCE
+.PHONY: all ci ci-function ci-grade ci-early FORCE
 all: place
 
 SIGNOFF ?= signoff
@@ -43,9 +43,17 @@ ci:
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_RESULTS)/2_1_gpl.v
 	$(MAKE) ci-early
 	$(MAKE) mutant-proofs
+	$(MAKE) ci-grade GRADE=1g15
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+# The 1.15 GHz grade shares the RTL and the bench, so its CI run leaves out the bench, mutants and coverage.
+ci-grade:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out $(CI_OUT)/function
+	$(MAKE) ci-flow
+	$(MAKE) equiv EQ_NETLIST=$(FLOW_RESULTS)/2_1_gpl.v
+	$(MAKE) ci-early
 
 # SIGN-OFF
 # The whole flow to GDS, the hand-off views, the sign-off command, the project's own checks, the
@@ -66,7 +74,7 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 WORST_PATHS_LABEL ?= $(shell git rev-parse --short HEAD)
 .PHONY: worst-paths
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/full --label "$(WORST_PATHS_LABEL)" --out runs/worst_paths_excerpt.rst
+	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/full --label "$(WORST_PATHS_LABEL)" --out runs/worst_paths_excerpt$(if $(GRADE),_$(GRADE)).rst
 
 # HAND-OFF
 # The manifest is written again after the sign-off run, so that it names that run's verdict.
@@ -94,6 +102,19 @@ handoff-check:
 
 ci-early: $(FLOW_RESULTS)/2_1_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/2_1_gpl.def --out $(CI_OUT)/early
+
+# LOG PROBE
+# The conflicts run on the RTL with a monitor on the violation log, at the grade's clock. It prints every
+# cycle in which a lane denies and the lane that the log took, so that a deny the bench misses can be traced.
+LOG_PROBE := $(BUILD)/probes/log
+
+.PHONY: log-probe
+log-probe: $(CHECK_DIR)/cells/asap7_L.v
+	@mkdir -p $(LOG_PROBE)
+	printf '%s\n' -v $< -Itb tb/acu_sram_activity_pkg.sv $(CHECK_MACRO_MODELS) $(RTL_FILES) tb/sohag_acu_tb.sv \
+		tests/probes/log_monitor.sv > $(LOG_PROBE)/run.f
+	$(call check_sim,$(LOG_PROBE)/run.f,sohag_acu_tb,+test=conflicts +seed=2 +period_ns=$(CHECK_CLOCK_NS),$(LOG_PROBE)/run.log)
+	grep -E '^(LOG|ERROR|BENCH)' $(LOG_PROBE)/run.log
 
 # INTEGRATION TABLES
 # Pins, bumps and scan chains of doc/integration.rst, read from the final layout as it stands.
