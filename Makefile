@@ -57,7 +57,7 @@ ci-grade:
 
 # SIGN-OFF
 # The whole flow to GDS, the hand-off views, the sign-off command, the project's own checks, the
-# hold cell report and a read-back of the views. Every part runs before the result is judged, so
+# hold cell and root gate reports and a read-back of the views. Every part runs before the result is judged, so
 # one failure does not hide another.
 .PHONY: signoff handoff
 signoff: $(FLOW_RESULTS)/6_final.odb
@@ -66,6 +66,7 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) hold-report || status=1; \
+	$(MAKE) root-gates || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) handoff-manifest || status=1; \
 	exit $$status

@@ -151,3 +151,21 @@ hold-report: $(FLOW_RESULTS)/reports/hold_cells.txt
 
 $(FLOW_RESULTS)/reports/hold_cells.txt: $(FLOW_RESULTS)/6_final.odb flow/hold_report.tcl flow/setup_scenes.tcl
 	$(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/hold_report.log flow/hold_report.tcl
+
+# ROOT GATE REPORT
+# Enable slack of every root clock gate in func and mbist at SS, with the parasitics of the last whole
+# sign-off run, so that it reads as the sign-off timer does.
+.PHONY: root-gates
+root-gates: $(FLOW_RESULTS)/reports/root_gates.txt
+
+GATE_SPEF := $(BUILD)/signoff/full/parasitics/SS.spef
+
+$(FLOW_RESULTS)/reports/root_gates.txt: $(FLOW_RESULTS)/6_final.odb $(GATE_SPEF) flow/root_gates.tcl $(FLOW_SDC_FILES)
+	rm -f $@.part
+	for mode in func mbist; do \
+		GATE_MODE=$$mode GATE_DEF=$(FLOW_RESULTS)/6_final.def GATE_SPEF=$(GATE_SPEF) GATE_REPORT=$@.part \
+		openroad -no_splash -exit -threads $(FLOW_THREADS) flow/root_gates.tcl > $(FLOW_LOGS)/root_gates_$$mode.log 2>&1 \
+		|| { tail -n 20 $(FLOW_LOGS)/root_gates_$$mode.log; exit 1; }; \
+	done
+	mv $@.part $@
+	cat $@

@@ -6,13 +6,14 @@ module log_monitor (
   input logic [31:0] deny_tag,
   input logic        push,
   input logic [1:0]  winner,
-  input logic [4:0]  entries
+  input logic [4:0]  entries,
+  input logic [31:0] drop_count
 );
 
   always @(posedge clk) begin
     if (deny_valid != 4'd0) begin
-      $display("LOG %0.3f ns deny lanes %b reasons %03h tags %08h logged %0s lane %0d entries %0d", $realtime,
-               deny_valid, deny_reason, deny_tag, push ? "yes" : "no", winner, entries);
+      $display("LOG %0.3f ns deny lanes %b reasons %03h tags %08h logged %0s lane %0d entries %0d drops %0d", $realtime,
+               deny_valid, deny_reason, deny_tag, push ? "yes" : "no", winner, entries, drop_count);
     end
   end
 
@@ -25,5 +26,6 @@ bind acu_violation_log log_monitor u_log_monitor (
   .deny_tag    (deny_tag),
   .push        (push),
   .winner      (winner),
-  .entries     (entries)
+  .entries     (entries),
+  .drop_count  (drop_count)
 );
