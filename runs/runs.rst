@@ -163,3 +163,17 @@ given in its record.
      - 2.33%
      - 0.307
      - `closure_signoff.rst <closure_signoff.rst>`_
+   * - 1g15-1
+     - 12be552, GRADE=1g15 (870 ps)
+     - sign-off (whole)
+     - +42.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,966
+     - 54.2% placed
+     - 10.87%
+     - 0.535
+     - `grade_1g15.rst <grade_1g15.rst>`_
