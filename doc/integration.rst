@@ -297,3 +297,20 @@ writes them again after the final run.
 The block is signed off at release 1.0 (the README names the commit and the runs). The
 views handed off are the ones that ``make signoff`` builds from that commit, and
 ``make handoff-check`` reads them back as described in ``runs/handoff_views.rst``.
+
+1.15 GHz grade
+--------------
+
+A 1.15 GHz grade of the block runs ``clk`` at 870 ps. It has the same ports, pins, bumps,
+outline, macro row and scan chains, and the same budgets in picoseconds as in the tables
+above, so it drops into the same place. The logic inside a budget shrinks by the 73 ps
+that the period loses (417 ps after the request-lane inputs, 462 ps before the verdict
+outputs, 372 ps each way on the walker port). The reset and crossing bounds follow the
+period.
+
+``make handoff GRADE=1g15`` builds the grade's views into ``build/1g15/handoff``, with the
+same file names as above. Its layout differs from the 1.06 GHz one cell by cell, because
+synthesis maps for 870 ps, so the two grades' netlists, SPEF and Liberty views are not
+interchangeable. The grade's power, on its routed netlist at 870 ps with the same bench
+runs, is in the README. It is not signed off: its status and what stays open are in the
+README and ``runs/grade_1g15.rst``.
