@@ -4,9 +4,10 @@ Design review
 The specification was reviewed before design work by working concrete cases through it,
 and findings 15 to 19 came from a later reading of it. Findings 20 to 23 came from the
 closure runs and the bench work that followed them. Findings 24 to 26 came from a review
-of the plan for the 1.15 GHz grade, before its first run. Each row gives the failing case,
-the fix (in the specification, ``doc/plan.rst`` and ``doc/interface.rst``, or for the
-later rows in the flow or the bench) and the test or run that covers it.
+of the plan for the 1.15 GHz grade, before its first run, and finding 27 from that run.
+Each row gives the failing case, the fix (in the specification, ``doc/plan.rst`` and
+``doc/interface.rst``, or for the later rows in the flow or the bench) and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,12 @@ later rows in the flow or the bench) and the test or run that covers it.
        the slack check fails.
      - Sign-off slack check of the 1.15 GHz grade, gating slack per root gate in
        ``runs/grade_1g15.rst``
+   * - 27
+     - At 870 ps the conflicts run expects the reserved-TD deny of lane 1 in the log,
+       but it leaves in the same cycle as lane 3's malformed deny, and the log takes one
+       deny a cycle in rotating order. Which lane wins follows the clock ratio.
+     - minor
+     - None in the design, which logs as specified. The bench files are fixed, so the
+       run is listed for the 1.15 GHz grade in ``tb/pending``.
+     - ``make log-probe GRADE=1g15``, ``runs/grade_1g15.rst``
+

@@ -373,7 +373,21 @@ lines and 98.7% of its branches.
 Known misses
 ------------
 
-No check fails on the current RTL. What the bench does not reach:
+No check fails on the current RTL at 943 ps. At 870 ps, the clock of the 1.15 GHz grade,
+the conflicts run fails, and the miss is the bench's:
+
+* In the malformed-length phase the run sends nine malformed requests and one with TD
+  0xFFFF over the four lanes at once, and later expects every deny with reason 1, 2 or 4
+  in the log. The log takes one deny a cycle, so a reserved-TD deny that leaves in the
+  same cycle as another lane's deny can lose its turn and be counted in
+  ``LOG_DROP_COUNT`` instead. Whether it does depends on the bank arbiter's pointer at
+  that point, which follows how many core cycles the APB accesses before it took, so the
+  run passes at some clock ratios (943, 880, 850, 800 ps) and fails at others (900, 870,
+  860 ps). ``make log-probe`` shows the cycle in which lane 1's deny is dropped. The
+  bench files are fixed for both grades, so the run stays as it is and is listed for
+  the 1.15 GHz grade in ``tb/pending``.
+
+What the bench does not reach:
 
 * The simulator is two-state, so the unknown-value check on ``verdict_valid`` only
   acts in a four-state simulation.
