@@ -1,9 +1,11 @@
 # SETUP
 export FLOW_DESIGN ?= sohag_acu
 export FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
-export FLOW_NETLIST ?= $(BUILD)/synth/sohag_acu.v
-export FLOW_SDC ?= constraints/$(GRADE_NAME)_func.sdc
-export FLOW_RESULTS ?= $(BUILD)/flow
+# These follow the grade. They are set with := so that a make for one grade, started from another's
+# recipe, does not take the exported values of the first.
+export FLOW_NETLIST := $(BUILD)/synth/sohag_acu.v
+export FLOW_SDC := constraints/$(GRADE_NAME)_func.sdc
+export FLOW_RESULTS := $(BUILD)/flow
 export FLOW_THREADS := 8
 export FLOW_VT := L R SL
 export FLOW_MACROS := fakeram_256x64 fakeram7_256x32
