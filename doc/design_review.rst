@@ -221,8 +221,7 @@ that covers it.
        but it leaves in the same cycle as lane 3's malformed deny, and the log takes one
        deny a cycle in rotating order. Which lane wins follows the clock ratio.
      - minor
-     - The log takes a deny with reason 1 to 6 ahead of a malformed request in the same
-       cycle, for both grades. Two access-control denies in one cycle still drop one.
-     - The conflicts run at 870 and 943 ps, ``make log-probe GRADE=1g15``,
-       ``runs/log_priority.rst``
+     - None in the design, which logs as specified. The bench files are fixed, so the
+       run is listed for the 1.15 GHz grade in ``tb/pending``.
+     - ``make log-probe GRADE=1g15``, ``runs/grade_1g15.rst``
 
