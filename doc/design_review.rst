@@ -221,7 +221,10 @@ that covers it.
        but it leaves in the same cycle as lane 3's malformed deny, and the log takes one
        deny a cycle in rotating order. Which lane wins follows the clock ratio.
      - minor
-     - None in the design, which logs as specified. The bench files are fixed, so the
-       run is listed for the 1.15 GHz grade in ``tb/pending``.
-     - ``make log-probe GRADE=1g15``, ``runs/grade_1g15.rst``
+     - None in the design, which logs as specified. Taking access-control denies ahead
+       of malformed requests passed the run at every clock tried, but the rebuilt 1.06
+       GHz layout missed its port skew, so that change is not in. The run is listed for
+       the 1.15 GHz grade in ``tb/pending``.
+     - ``make log-probe GRADE=1g15``, ``runs/grade_1g15.rst``,
+       ``runs/log_priority.rst``
 

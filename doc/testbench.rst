@@ -385,7 +385,9 @@ the conflicts run fails, and the miss is the bench's:
   run passes at some clock ratios (943, 880, 850, 800 ps) and fails at others (900, 870,
   860 ps). ``make log-probe`` shows the cycle in which lane 1's deny is dropped. The
   bench files are fixed for both grades, so the run stays as it is and is listed for
-  the 1.15 GHz grade in ``tb/pending``.
+  the 1.15 GHz grade in ``tb/pending``. A log that takes access-control denies ahead of
+  malformed requests passes the run at every clock tried (``runs/log_priority.rst``).
+  It is not in the RTL, because the 1.06 GHz layout built from it missed its port skew.
 
 What the bench does not reach:
 

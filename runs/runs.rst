@@ -177,3 +177,17 @@ given in its record.
      - 10.87%
      - 0.535
      - `grade_1g15.rst <grade_1g15.rst>`_
+   * - logprio-106
+     - 65ac283 (reverted)
+     - sign-off (whole, fresh clone), failed port skew
+     - +39.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,979
+     - 54.2% placed
+     - 1.35%
+     - 0.282
+     - `log_priority.rst <log_priority.rst>`_
