@@ -179,3 +179,32 @@ Not run
 
 The mutant and coverage checks ran for the grade but could not judge, as above. The
 hand-off read-back (``make handoff-check GRADE=1g15``) passed on this layout.
+
+rel11-1g15, 5408b64
+-------------------
+
+The grade's run for release 1.1: ``make signoff GRADE=1g15 SIGNOFF_FLAGS=--record`` in a
+fresh clone of 5408b64 with an empty ``build/``, 39 minutes. 5408b64 reverts the log
+priority of ``runs/log_priority.rst``, so its build inputs are those of 12be552 and
+0c8d4ff. Every figure equals run 1g15-1 (setup +42.0 ps func and +53.4 ps mbist at SS,
+hold +10.4 ps at FF, 53,966 placed cells, IR 1.64%), and the sign-off rows of
+``runs/signoff.csv`` for the grade come from this run::
+
+    PASS  slack        60 of 60 items passed, 264 s
+    PASS  clocks       24 of 24 items passed, 1434 s
+    OPEN  bench        15 of 16 items passed, 381 s
+    OPEN  gatesim      22 of 24 items passed, 593 s
+    OPEN  coverage     1 of 2 items passed, 348 s
+    OPEN  mutants      0 of 1 items passed, 571 s
+    SIGNOFF OPEN sohag_acu_1g15 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CHECK power_ratios PASS idle=4.6%,one_lane=34.3% idle<=15%,one_lane<=40%
+    CHECK slvt_share PASS 10.87% <=25%
+    CHECK utilisation PASS 54.23% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+
+Every open item is the conflicts run, as listed in ``tb/pending``. The hand-off
+read-back passed. The grade's ``--release`` run was not made, because a release run
+allows nothing open and the grade has the open items above.

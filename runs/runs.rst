@@ -191,3 +191,17 @@ given in its record.
      - 1.35%
      - 0.282
      - `log_priority.rst <log_priority.rst>`_
+   * - rel11-1g15
+     - 5408b64, GRADE=1g15 (870 ps)
+     - sign-off (whole, fresh clone), SIGNOFF OPEN
+     - +42.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,966
+     - 54.2% placed
+     - 10.87%
+     - 0.535
+     - `grade_1g15.rst <grade_1g15.rst>`_

@@ -20,3 +20,24 @@ sohag_acu,setup_slack_ns,0.050421
 sohag_acu,synth_cells,42826
 sohag_acu,timed_endpoints,64609
 sohag_acu,wire_length_um,567569
+sohag_acu_1g15,bench_checks_per_100_cycles,400
+sohag_acu_1g15,bench_hit_latency_cycles,5
+sohag_acu_1g15,bench_idle_chip_enable_cycles,0
+sohag_acu_1g15,bench_idle_end_ns,3305
+sohag_acu_1g15,bench_idle_start_ns,695
+sohag_acu_1g15,bench_load_end_ns,2959
+sohag_acu_1g15,bench_load_start_ns,1219
+sohag_acu_1g15,bench_sram_enables_per_100_cycles,1200
+sohag_acu_1g15,cell_area_um2,8407.22
+sohag_acu_1g15,core_area_um2,17894.7
+sohag_acu_1g15,die_area_um2,28666.4
+sohag_acu_1g15,excepted_endpoints,2064
+sohag_acu_1g15,exceptions,14
+sohag_acu_1g15,hold_slack_ns,0.010425
+sohag_acu_1g15,max_delays_ns,10.87
+sohag_acu_1g15,period_ns,0.87
+sohag_acu_1g15,power_mw,91.9378
+sohag_acu_1g15,setup_slack_ns,0.04199
+sohag_acu_1g15,synth_cells,43381
+sohag_acu_1g15,timed_endpoints,64615
+sohag_acu_1g15,wire_length_um,566260
