@@ -17,20 +17,23 @@ The 1.06 GHz grade is signed off (SIGNOFF PASS, release 1.0 on 4ea41fe, run full
 1.15 GHz grade meets every timing, physical and power target, but it is **not signed
 off**: its whole run ends with the bench's conflicts run failing at 870 ps. That run
 expects a deny that the violation log drops by its specified one-deny-a-cycle rule at this
-clock ratio, so the miss is the locked bench's and the design is unchanged. The run, its
-gate-level items and the coverage and mutant checks that need every run to pass are listed
-in `tb/pending` for the grade, and the verdict with them is SIGNOFF OPEN
-([runs/grade_1g15.rst](runs/grade_1g15.rst)).
+clock ratio. The run, its gate-level items and the coverage and mutant checks that need
+every run to pass are listed in `tb/pending` for the grade, and the verdict with them is
+SIGNOFF OPEN ([runs/grade_1g15.rst](runs/grade_1g15.rst)). A log that takes
+access-control denies ahead of malformed requests passes the run at every clock tried,
+but the 1.06 GHz layout rebuilt from it missed its port register skew (48.7 against 47.15
+ps), so that change is recorded and not in the RTL
+([runs/log_priority.rst](runs/log_priority.rst)).
 
 ## Targets and measured results
 
 Timing and power are at SS (0.63 V, 100 C) with extracted parasitics unless a row says
 otherwise. Figures that rest on the SRAM macros use their single typical view and are
 estimates. The 1.06 GHz figures are from run full5 on 4ea41fe and the 1.15 GHz figures
-from run 1g15-1 on 12be552: the sign-off command, or `make own-checks` on the run's layout
-where the source says so.
+from run rel11-1g15 on 5408b64 (equal to run 1g15-1 on 12be552): the sign-off command, or
+`make own-checks` on the run's layout where the source says so.
 
-| Target | Limit | 1.06 GHz, full5 | 1.15 GHz, 1g15-1 | Source | State |
+| Target | Limit | 1.06 GHz, full5 | 1.15 GHz, rel11-1g15 | Source | State |
 |---|---|---|---|---|---|
 | Core clock, setup | 943 or 870 ps, every mode, SS and FF | +50.4 ps (func and mbist) | +42.0 ps (func), +53.4 ps (mbist) | sign-off | met, met |
 | Hold | every mode, FF and SS | +11.7 ps (mbist at FF) | +10.4 ps (every mode at FF) | sign-off | met, met |
@@ -97,7 +100,11 @@ cells number 2,143 (4.2% of the cells) in the 1.06 GHz grade and 3,380 (6.3%) in
 
 - 1.15 GHz grade: the conflicts run of the locked bench fails at 870 ps, and with it the
   grade's gate-level items for that run and its coverage and mutant checks. They are
-  listed in `tb/pending` ([runs/grade_1g15.rst](runs/grade_1g15.rst)).
+  listed in `tb/pending` ([runs/grade_1g15.rst](runs/grade_1g15.rst)). The grade's
+  `--release` run cannot pass while they are open.
+- The log priority that passes the conflicts run at 870 ps needs a clock tree that keeps
+  the bank request registers within the port skew limit of the 1.06 GHz grade, and then
+  whole runs of both grades ([runs/log_priority.rst](runs/log_priority.rst)).
 - One of the 30 drawn mutants survives in the 1.06 GHz grade. It is proved to change no
   output (`make mutant-proofs`), and it stays listed in [doc/testbench.rst](doc/testbench.rst).
 - The bench's unknown-value check on `verdict_valid` acts only in a four-state
