@@ -205,3 +205,17 @@ given in its record.
      - 10.87%
      - 0.535
      - `grade_1g15.rst <grade_1g15.rst>`_
+   * - rel11-106
+     - 5408b64
+     - sign-off (whole, fresh clone), SIGNOFF PASS
+     - +50.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 51,341
+     - 53.9% placed
+     - 2.33%
+     - 0.307
+     - `release_1_1.rst <release_1_1.rst>`_

@@ -13,8 +13,8 @@ floorplan, power grid and bump map:
 
 ![Routed layout of the 1.06 GHz grade](runs/route.png)
 
-The 1.06 GHz grade is signed off (SIGNOFF PASS, release 1.0 on 4ea41fe, run full5). The
-1.15 GHz grade meets every timing, physical and power target, but it is **not signed
+The 1.06 GHz grade is signed off (SIGNOFF PASS, release 1.1 on 5408b64, run rel11-106,
+equal to release 1.0's run full5). The 1.15 GHz grade meets every timing, physical and power target, but it is **not signed
 off**: its whole run ends with the bench's conflicts run failing at 870 ps. That run
 expects a deny that the violation log drops by its specified one-deny-a-cycle rule at this
 clock ratio. The run, its gate-level items and the coverage and mutant checks that need
@@ -29,11 +29,12 @@ ps), so that change is recorded and not in the RTL
 
 Timing and power are at SS (0.63 V, 100 C) with extracted parasitics unless a row says
 otherwise. Figures that rest on the SRAM macros use their single typical view and are
-estimates. The 1.06 GHz figures are from run full5 on 4ea41fe and the 1.15 GHz figures
-from run rel11-1g15 on 5408b64 (equal to run 1g15-1 on 12be552): the sign-off command, or
-`make own-checks` on the run's layout where the source says so.
+estimates. The figures are from runs rel11-106 and rel11-1g15 on 5408b64
+([runs/release_1_1.rst](runs/release_1_1.rst)), which equal runs full5 on 4ea41fe and
+1g15-1 on 12be552: the sign-off command, or `make own-checks` on the run's layout where
+the source says so.
 
-| Target | Limit | 1.06 GHz, full5 | 1.15 GHz, rel11-1g15 | Source | State |
+| Target | Limit | 1.06 GHz, rel11-106 | 1.15 GHz, rel11-1g15 | Source | State |
 |---|---|---|---|---|---|
 | Core clock, setup | 943 or 870 ps, every mode, SS and FF | +50.4 ps (func and mbist) | +42.0 ps (func), +53.4 ps (mbist) | sign-off | met, met |
 | Hold | every mode, FF and SS | +11.7 ps (mbist at FF) | +10.4 ps (every mode at FF) | sign-off | met, met |
