@@ -8,7 +8,7 @@ with an empty ``build/``. Commits after 5408b64 change only documents and run re
 
 The 1.06 GHz grade is signed off. The 1.15 GHz grade is not: its whole run ends in
 SIGNOFF OPEN on the bench's conflicts run alone, so its ``--release`` run, which allows
-nothing open, was not made.
+nothing open, was not made. The 1.06 GHz grade's release run passed.
 
 rel11-1g15, the 1.15 GHz grade
 ------------------------------
@@ -50,3 +50,15 @@ and the grade's rows of ``runs/signoff.csv`` came out unchanged::
     CHECK xcheck PASS 0_unknown_of_2892 0_unknown
     tolerance 1.0 ps: PASS
     build/handoff/manifest.json: 12 files, commit 5408b646f92e with local changes, sign-off: PASS
+
+Release run, 1.06 GHz grade
+---------------------------
+
+``signoff run signoff/sohag_acu.toml --release --out build/signoff/release`` on the same
+clone after rel11-106, 31 minutes. It compares the run's figures with the committed
+``runs/signoff.csv`` and allows nothing open::
+
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 therefore holds the 1.06 GHz grade signed off and the 1.15 GHz grade with
+every timing, physical and power figure met and the conflicts run of the bench open.
