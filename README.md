@@ -13,13 +13,13 @@ floorplan, power grid and bump map:
 
 ![Routed layout of the 1.06 GHz grade](runs/route.png)
 
-The 1.06 GHz grade is signed off (SIGNOFF PASS, release 1.1 on 5408b64, run rel11-106,
-equal to release 1.0's run full5). The 1.15 GHz grade meets every timing, physical and
-power target, but it is **not signed off**: its whole run ends with the bench's conflicts
-run failing at 870 ps. That run expects a deny that the violation log drops by its
-specified one-deny-a-cycle rule at this clock ratio. The run, its gate-level items and the
-coverage and mutant checks that need every run to pass are listed in `tb/pending` for the
-grade, and the verdict with them is SIGNOFF OPEN
+The 1.06 GHz grade is signed off (SIGNOFF PASS, release 1.1 on 5408b64, whole run
+rel11-106 and its release run, equal to release 1.0's run full5). The 1.15 GHz grade meets
+every timing, physical and power target, but it is **not signed off**: its whole run ends
+with the bench's conflicts run failing at 870 ps. That run expects a deny that the
+violation log drops by its specified one-deny-a-cycle rule at this clock ratio. The run,
+its gate-level items and the coverage and mutant checks that need every run to pass are
+listed in `tb/pending` for the grade, and the verdict with them is SIGNOFF OPEN
 ([runs/grade_1g15.rst](runs/grade_1g15.rst)). A log that takes access-control denies ahead
 of malformed requests passes the run at every clock tried, but the 1.06 GHz layout rebuilt
 from it missed its port register skew (48.7 against 47.15 ps), so that change is recorded
