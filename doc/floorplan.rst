@@ -272,13 +272,22 @@ buffer per 24 neighbouring flops. Synchronisers hold no scan flop, so no chain c
 a synchroniser's first stage.
 
 Once the clock tree is built, each chain is stitched again in a new order
-(``flow/scan_order.tcl``). The chain keeps its flops and its ends, but takes them leaf
+(``flow/scan_order.tcl``). The chain keeps its flops and its ports, but takes them leaf
 net by leaf net, the leaf with the latest clock first, and by nearest neighbour within a
 leaf. A shift step then never lands on a later clock than the one it leaves, which by
 location alone it did at up to 52 ps of skew, and each such step needed hold cells in
-shift. The new order costs about 22 mm of scan wire over the 15 core chains. The
-report ``build/flow/reports/scan_order.txt`` gives each chain's wire and worst step before
-and after.
+shift. The new order costs about 22 mm of scan wire over the 15 core chains.
+
+Both ends of a chain are port registers, since the scan input times the head's SI pin
+and the scan output times the tail's Q in every mode, so both count in the port register
+skew (5% of the period). Both are taken from the chain's earliest leaf, which lies
+nearest the lane trees that hold most port registers: the tail ends the order there, and
+the head is the flop of that leaf nearest the chain's old head (of the next earliest
+leaf where the earliest has one flop). The step from the head onto the latest leaf is
+then the one step onto a later clock in each chain. Before this, the head stood on the
+latest leaf, up to 50 ps above the mean clock of the port registers
+(``runs/log_priority.rst``). The report ``build/flow/reports/scan_order.txt`` gives
+each chain's wire and worst step before and after and the clock of its head and tail.
 
 .. list-table::
    :header-rows: 1

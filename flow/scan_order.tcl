@@ -1,8 +1,15 @@
 # Stitched by location before the tree existed, a chain steps between leaf nets whose clocks
 # differ by up to the tree's skew, and every step onto a later clock costs hold cells in shift.
-# Each chain keeps its flops and its ends. Its flops are taken leaf net by leaf net, the
+# Each chain keeps its flops and its ports. Its flops are taken leaf net by leaf net, the
 # latest clock first, so that no step lands on a later leaf than the one it leaves, and by
 # nearest neighbour within a leaf net.
+#
+# Both ends of a chain are port registers: the scan input times the head's SI pin and the
+# scan output times the tail's Q in every mode, so both count in the port register skew. The
+# lane trees, which hold most port registers, are the shallowest, and a chain's earliest leaf
+# lies nearest them. The tail ends the order on that leaf, and the head is taken from it too
+# (from the next earliest leaf where the earliest has one flop), nearest the chain's old head.
+# The step from the head onto the latest leaf is then the chain's one step onto a later clock.
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -89,9 +96,31 @@ foreach chain $scan_chains {
     lappend keyed [list [expr {$sum / [llength $members]}] $members]
   }
 
-  set ordered {}
+  set keyed [lsort -real -decreasing -index 0 $keyed]
   lassign [flop_centre [lindex $flops 0]] last_x last_y
-  foreach item [lsort -real -decreasing -index 0 $keyed] {
+
+  # HEAD
+  set head_leaf [expr {[llength $keyed] - 1}]
+  if {[llength [lindex $keyed $head_leaf 1]] == 1 && $head_leaf > 0} {
+    incr head_leaf -1
+  }
+  set members [lindex $keyed $head_leaf 1]
+  set best 0
+  set best_distance ""
+  foreach flop $members position [lsearch -all $members *] {
+    lassign [flop_centre $flop] x y
+    set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+  }
+  set head [lindex $members $best]
+  lset keyed $head_leaf 1 [lreplace $members $best $best]
+  set ordered [list $head]
+  lassign [flop_centre $head] last_x last_y
+
+  foreach item $keyed {
     set left [lindex $item 1]
     while {[llength $left] > 0} {
       set best 0
@@ -118,16 +147,23 @@ foreach chain $scan_chains {
   }
   [$out_buffer findITerm A] connect $previous
 
+  if {[llength $ordered] != [llength $flops]} {
+    stop_flow "scan chain $index has [llength $ordered] flops after ordering, [llength $flops] before"
+  }
   lassign [late_steps $ordered] worst_after count_after
-  lappend order_lines [format "%-6d %6d %6d %9.1f %9.1f %8.1f %8.1f %6d %6d" $index [llength $ordered] [dict size $leaves] \
-    [expr {$length_before / $dbu}] [expr {[hop_length $ordered] / $dbu}] $worst_before $worst_after $count_before $count_after]
+  set head_clock [get_property [get_pins "[[lindex $ordered 0] getName]/CLK"] arrival_max_rise]
+  set tail_clock [get_property [get_pins "[[lindex $ordered end] getName]/CLK"] arrival_max_rise]
+  lappend order_lines [format "%-6d %6d %6d %9.1f %9.1f %8.1f %8.1f %6d %6d %7.1f %7.1f" $index [llength $ordered] [dict size $leaves] \
+    [expr {$length_before / $dbu}] [expr {[hop_length $ordered] / $dbu}] $worst_before $worst_after $count_before $count_after \
+    $head_clock $tail_clock]
 }
 
 set report [open $reports/scan_order.txt w]
 puts $report "SS, placement parasitics. Wire is the sum of Manhattan steps (um); late steps land more than 2 ps later than they leave."
+puts $report "Head and tail are the clock arrivals (ps) of the chain's first and last flop, its two port registers."
 puts $report ""
-puts $report [format "%-6s %6s %6s %9s %9s %8s %8s %6s %6s" chain flops leaves "wire was" "wire now" \
-  "worst was" "worst now" "late was" "late now"]
+puts $report [format "%-6s %6s %6s %9s %9s %8s %8s %6s %6s %7s %7s" chain flops leaves "wire was" "wire now" \
+  "worst was" "worst now" "late was" "late now" head tail]
 puts $report [join $order_lines "\n"]
 close $report
 puts [read [open $reports/scan_order.txt]]
