@@ -48,9 +48,10 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
-# The 1.15 GHz grade shares the RTL and the bench, so its CI run leaves out the bench, mutants and coverage.
+# The 1.15 GHz grade shares the RTL and the bench. Its CI run repeats the bench at 870 ps and leaves
+# mutants and coverage to the 1.06 GHz run.
 ci-grade:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out $(CI_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
 	$(MAKE) ci-flow
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_RESULTS)/2_1_gpl.v
 	$(MAKE) ci-early

@@ -221,10 +221,8 @@ that covers it.
        but it leaves in the same cycle as lane 3's malformed deny, and the log takes one
        deny a cycle in rotating order. Which lane wins follows the clock ratio.
      - minor
-     - None in the design, which logs as specified. Taking access-control denies ahead
-       of malformed requests passed the run at every clock tried, but the rebuilt 1.06
-       GHz layout missed its port skew, so that change is not in. The run is listed for
-       the 1.15 GHz grade in ``tb/pending``.
-     - ``make log-probe GRADE=1g15``, ``runs/grade_1g15.rst``,
+     - The log takes a deny with reason 1 to 6 ahead of a malformed request in the same
+       cycle, for both grades. Two access-control denies in one cycle still drop one.
+     - The conflicts run at 870 and 943 ps, ``make log-probe GRADE=1g15``,
        ``runs/log_priority.rst``
 

@@ -542,10 +542,13 @@ Register rules:
 Violation log
 ~~~~~~~~~~~~~
 
-Every deny verdict is offered to a 16-entry log. At most one deny is logged each cycle,
-the lanes taking turns in rotating order. A deny that is not logged (another lane won
+Every deny verdict is offered to a 16-entry log. At most one deny is logged each cycle.
+A deny with log reason 1 to 6 is taken ahead of a malformed request (log reason 0) in
+the same cycle, and among the lanes left the lanes take turns in rotating order. A
+malformed request repeats with its faulty requester, while the other reasons are the
+access-control events that firmware audits. A deny that is not logged (another lane won
 the cycle, or the log is full) counts in ``LOG_DROP_COUNT``, and a full log also sets
-``LOG_OVERFLOW``.
+``LOG_OVERFLOW``. Two access-control denies in one cycle still drop one of them.
 
 .. list-table::
    :header-rows: 1

@@ -373,21 +373,18 @@ lines and 98.7% of its branches.
 Known misses
 ------------
 
-No check fails on the current RTL at 943 ps. At 870 ps, the clock of the 1.15 GHz grade,
-the conflicts run fails, and the miss is the bench's:
+No check fails on the current RTL at 943 ps or at 870 ps, the clock of the 1.15 GHz
+grade. Two weak points of the bench's log checks remain:
 
-* In the malformed-length phase the run sends nine malformed requests and one with TD
-  0xFFFF over the four lanes at once, and later expects every deny with reason 1, 2 or 4
-  in the log. The log takes one deny a cycle, so a reserved-TD deny that leaves in the
-  same cycle as another lane's deny can lose its turn and be counted in
-  ``LOG_DROP_COUNT`` instead. Whether it does depends on the bank arbiter's pointer at
-  that point, which follows how many core cycles the APB accesses before it took, so the
-  run passes at some clock ratios (943, 880, 850, 800 ps) and fails at others (900, 870,
-  860 ps). ``make log-probe`` shows the cycle in which lane 1's deny is dropped. The
-  bench files are fixed for both grades, so the run stays as it is and is listed for
-  the 1.15 GHz grade in ``tb/pending``. A log that takes access-control denies ahead of
-  malformed requests passes the run at every clock tried (``runs/log_priority.rst``).
-  It is not in the RTL, because the 1.06 GHz layout built from it missed its port skew.
+* In the malformed-length phase of the conflicts run, nine malformed requests and one
+  with TD 0xFFFF go over the four lanes at once, and the run later expects every deny
+  with reason 1, 2 or 4 in the log. Whether the reserved-TD deny meets another lane's
+  deny in one cycle depends on the bank arbiter's pointer, which follows how many core
+  cycles the APB accesses before it took. At 870 ps it meets lane 3's malformed deny,
+  which the log now takes second (``runs/log_priority.rst``). Two access-control denies
+  in one cycle would still drop one, and the run would then fail at that clock ratio.
+* No run sends an access-control deny and a malformed request in the same cycle at
+  943 ps, so the log's preference between them is exercised only at 870 ps.
 
 What the bench does not reach:
 

@@ -1,4 +1,4 @@
-// Sixteen-entry log of deny verdicts, one taken per cycle in rotating lane order.
+// Sixteen-entry log of deny verdicts, one taken per cycle, access-control denies ahead of malformed requests.
 module acu_violation_log (
   input  logic         clk,
   input  logic         reset_n,
@@ -23,6 +23,10 @@ module acu_violation_log (
   localparam int RECORD_WIDTH = 119;
 
   // LANE SELECTION
+  // A malformed request repeats with its faulty requester, while the other reasons are the access-control
+  // events that firmware audits. When both meet in one cycle, the lanes with an access-control deny take turns.
+  logic [3:0] access_deny;
+  logic [3:0] candidate;
   logic [1:0] turn;
   logic [7:0] valid_twice;
   logic [3:0] valid_rotated;
@@ -32,7 +36,14 @@ module acu_violation_log (
   logic       full;
   logic       push;
 
-  assign valid_twice   = {deny_valid, deny_valid};
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      access_deny[lane] = deny_valid[lane] & (deny_reason[3*lane +: 3] != 3'd0);
+    end
+  end
+
+  assign candidate     = (access_deny != 4'd0) ? access_deny : deny_valid;
+  assign valid_twice   = {candidate, candidate};
   assign valid_rotated = valid_twice[{1'b0, turn} +: 4];
   assign any_deny      = |deny_valid;
   assign full          = entries == 5'(DEPTH);
