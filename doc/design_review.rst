@@ -4,7 +4,8 @@ Design review
 The specification was reviewed before design work by working concrete cases through it,
 and findings 15 to 19 came from a later reading of it. Findings 20 to 23 came from the
 closure runs and the bench work that followed them. Findings 24 to 26 came from a review
-of the plan for the 1.15 GHz grade, before its first run, and finding 27 from that run.
+of the plan for the 1.15 GHz grade, before its first run, finding 27 from that run and
+finding 28 from the layout built with the fix for 27.
 Each row gives the failing case, the fix (in the specification, ``doc/plan.rst`` and
 ``doc/interface.rst``, or for the later rows in the flow or the bench) and the test or run
 that covers it.
@@ -225,4 +226,13 @@ that covers it.
        cycle, for both grades. Two access-control denies in one cycle still drop one.
      - The conflicts run at 870 and 943 ps, ``make log-probe GRADE=1g15``,
        ``runs/log_priority.rst``
-
+   * - 28
+     - The scan input times each chain head's SI pin and the scan output each tail's Q in
+       every mode, so both ends of every chain are port registers. The scan order after
+       the tree put each head on its chain's latest leaf, up to 50 ps above the mean
+       clock of the port registers (limit 5% of the period), and a change of placement
+       alone took one over.
+     - serious
+     - Head and tail both from the chain's earliest leaf (``flow/scan_order.tcl``), the
+       clocks of both in ``build/flow/reports/scan_order.txt``.
+     - Sign-off port register skew of both grades, ``runs/log_priority.rst``

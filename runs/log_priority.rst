@@ -93,13 +93,11 @@ branches), mutants (29 of 30, 20 of 20), equiv, slack and ir, and every own chec
 Cause
 -----
 
-The four registers over are the chip enable and write enable registers of the bank
-request units, which drive the macro pins and so count as port registers. They sit under
-the datapath root gate, whose tree also feeds the miss unit's registers behind two more
-gate levels (the miss unit's own gate and a gate inferred by synthesis). The tree builder
-balances every sink under the datapath gate to those deepest registers, and on this
-netlist it reached the bank request registers through a chain that ends in a buffer of
-fanout one::
+First reading (63d9650), since found wrong: the four registers over were taken for the
+chip enable and write enable registers of the bank request units, counted as port
+registers because they drive the macro pins. They sit under the datapath root gate,
+whose tree also feeds the miss unit's registers behind two more gate levels, and the
+tree builder reached them through a chain that ends in a buffer of fanout one::
 
      5   21.2   32.0   27.2 1125.7 ^ clkbuf_3_3__f__05311_/Y (BUFx12f_ASAP7_75t_L)
      4   15.6   24.6   32.3 1158.0 ^ clkbuf_leaf_25__05311_/Y (BUFx12f_ASAP7_75t_L)
@@ -107,16 +105,36 @@ fanout one::
      1    1.7   14.4   33.6 1221.4 ^ clkbuf_5_2__f__05311_/Y (BUFx4_ASAP7_75t_L)
     16    7.6   20.3   27.9 1249.4 ^ clkbuf_leaf_34__05311_/Y (BUFx8_ASAP7_75t_L)
 
-(SS, sign-off parasitics, capture clock of ``page_we[1]`` in bank 3.) The change adds
-only a few gates to the log's lane choice, so the different tree most likely comes from a
-different placement of the whole netlist (2,638 more cells after repair). The lane port registers, on their shallow lane trees, set the low end of
-the same spread, so the bank request registers went 48.7 ps above the mean where they had
-stood 38.6 ps above it.
+(SS, sign-off parasitics, capture clock of ``page_we[1]`` in bank 3.)
 
-Decision
---------
+The cause as found afterwards: the sign-off run's own list of port registers
+(``timing/func/SS/audit.tsv`` of the release run rel11-106 on 5408b64, read with
+``grep ^port_register``) holds only 4 of the 728 bank request registers that drive the
+macros, and each of them is the first flop of a scan chain. A port register is a
+register that a path from an input port ends on or a path to an output port starts
+from. The scan input times the head's SI pin and the scan output times the tail's Q in
+every mode, so the head and the tail of each of the 16 chains count. The order that
+``flow/scan_order.tcl`` gave each chain after the tree took the latest leaf first, so
+the head stood on the chain's latest leaf. In the chains over the banks that leaf is on
+the datapath gate's deepest branches. A read of rel11-106's layout (SS, sign-off
+parasitics) shows it::
 
-A fix belongs in the tree, either a limit on the latency that the tree builder adds to
+    chain 0  head g_bank[2].u_bank_request.page_wdata0[11]  349.3 ps  (the chain's latest)
+             tail u_return_crossbar.g_lane[3].way1_held[3]  298.0 ps
+    chain 1  head g_bank[3].u_bank_request.page_wdata1[32]  343.9 ps  (the chain's latest)
+             tail u_mbist.byte_fail[56]                     304.4 ps
+
+``page_wdata0[11]`` is the register that rel11-106's port skew names (38.4 ps, the
+largest of any run before). On 65ac283 the placement changed and the head of a chain
+over bank 3, ``page_we[1]``, went 48.7 ps above the mean. (The read used
+rel11-106's final database with a scratch script, not kept, that walks a chain back from
+its scan output buffer through the hold buffers. It stopped at chain 2, whose output
+buffer repair had removed, so only chains 0 and 1 were read this way.)
+
+Decision at the time (5408b64)
+------------------------------
+
+Read with the first cause, a fix seemed to belong in the tree, either a limit on the latency that the tree builder adds to
 the bank request registers or a scripted step after the tree that takes the balancing
 buffers off their branches and repairs setup from the miss unit afterwards. Each needs
 its own whole runs of both grades and a release run, and those did not fit in the time
@@ -127,3 +145,55 @@ of 0c8d4ff again. The conflicts run stays listed for the 1.15 GHz grade in
 What was not run: the 1.15 GHz grade's sign-off on 65ac283. Its layout was built once
 with six threads (flow's own final figures +24.8 ps setup and +11.0 ps hold at SS and FF)
 but not judged.
+
+logprio2: scan chain heads (7734c2b, 3f9d6c1)
+---------------------------------------------
+
+With the cause found, the fix is in the scan order, not in the tree. ``flow/scan_order.tcl``
+now takes each chain's head from the chain's earliest leaf, as the tail already was
+(7734c2b): the head is the flop of that leaf nearest the chain's old head, or of the next
+earliest leaf where the earliest holds only the tail. The lane trees, which hold most of
+the port registers, are the shallowest, and a chain's earliest leaf lies nearest them.
+Each chain then has one step onto a later clock (from the head to the latest leaf), which
+hold repair in shift mode covers. The log priority of 65ac283 went back in unchanged
+(3f9d6c1).
+
+The flow's scan order report (``build/flow/reports/scan_order.txt``, SS, placement
+parasitics) gives the heads of the 15 core chains at 305.5 to 322.6 ps on the 1.06 GHz
+layout. Before the change each head stood on its chain's latest leaf; on the same netlist
+the chains' latest clocks were 328.7 to 372.5 ps (a scratch read of that build's tree
+database, not kept).
+
+Runs in the working checkout, with the flow built from the content of 3f9d6c1 and
+``signoff run ... --only clocks,slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS
+     - logprio-106 (65ac283, whole)
+     - logprio2-106 (3f9d6c1, clocks and slack)
+     - logprio2-1g15 (3f9d6c1, clocks and slack)
+   * - Port register skew, func
+     - 48.7 ps (limit 47.15), fail
+     - 18.5 ps (limit 47.15), pass
+     - 17.3 ps (limit 43.5), pass
+   * - Register named
+     - ``g_bank[3].u_bank_request.page_we[1]`` (a chain head)
+     - ``u_registers.u_log.read_pointer[3]`` (a chain tail, below the mean)
+     - ``u_miss_unit.slot_waiting[6]`` (an input port register)
+   * - Setup, func
+     - +39.6 ps
+     - +23.3 ps
+     - +24.4 ps (mbist +23.6)
+   * - Hold, FF
+     - +11.5 ps
+     - +10.9 ps
+     - +10.2 ps
+
+The 1.06 GHz grade's setup fell to +23.3 ps on a path from ``req_valid[2]`` into lane 2's
+request register, which carries three hold buffers (96 ps) from hold repair of the same
+port's minimum delay. The 1.15 GHz grade's worst setup path runs from
+``walk_fill_data[63]`` into the miss unit's held key. Neither was changed further. The whole runs of both grades on
+3f9d6c1 are in ``runs/release_1_1.rst``.
+

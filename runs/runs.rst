@@ -219,3 +219,31 @@ given in its record.
      - 2.33%
      - 0.307
      - `release_1_1.rst <release_1_1.rst>`_
+   * - logprio2-106
+     - 3f9d6c1 (working checkout)
+     - sign-off clocks and slack only, both pass
+     - +23.3
+     - 0
+     - +10.9
+     - not judged
+     - not judged
+     - 214.1 x 133.9
+     - 53,806 (flow)
+     - not judged
+     - 3.59% (flow)
+     - 0.341 (flow)
+     - `log_priority.rst <log_priority.rst>`_
+   * - logprio2-1g15
+     - 3f9d6c1, GRADE=1g15 (working checkout)
+     - sign-off clocks and slack only, both pass
+     - +24.4
+     - 0
+     - +10.2
+     - not judged
+     - not judged
+     - 214.1 x 133.9
+     - 54,344 (flow)
+     - not judged
+     - 3.07% (flow)
+     - 0.346 (flow)
+     - `log_priority.rst <log_priority.rst>`_
