@@ -401,8 +401,9 @@ What the bench does not reach:
 * The idle, one_lane and full_load runs need the macro models to count chip enables.
   If the counter does not move they fail rather than pass on nothing.
 * The mutant check catches 29 of 30 mutants over all modules and all 20 in control
-  logic. The invalidation run reads every purged word back over the debug port, since
-  a purge writes the all-zero word. Three mutants needed sharper checks:
+  logic in the 1.06 GHz grade (run rel11b-106), and 28 of 30 and 19 of 20 in the 1.15
+  GHz grade (run rel11b-1g15), which draws the same mutants. The invalidation run reads
+  every purged word back over the debug port, since a purge writes the all-zero word. Three mutants needed sharper checks:
 
   - A QP purge in bank 1 that also purges the page set at its index. The stray page
     write uses the page bank's address and write data registers as they stand, because
@@ -421,7 +422,19 @@ What the bench does not reach:
     reads ``BRIDGE_STATUS`` right after the write, and that read must end without
     ``apb_pslverr``.
 
-  One survives, lane 1's parity event dropped from the register clock enable. It
+  Mutant 23 survives in both grades. It inverts bank 3's QP demand in the bank
+  arbiter, so that bank 3's QP address register loads when a lane wants another bank
+  and not when a lane wants bank 3. Before the log took access-control denies first,
+  the conflicts run with seed 2 caught it (rel11-106). Which check of that run failed
+  was not recorded. No run of the bench now reaches a verdict that the stale address
+  changes, so this is a weakness of the bench, listed here until a sharper test
+  catches it.
+
+  Mutants 4 and 104 count as survivors in the 1.15 GHz grade only, because the mutant
+  check's own proof settled neither in that run, while it proved both equivalent in
+  the 1.06 GHz run. Mutant 104 inverts the miss unit's held request kind on a fill.
+
+  Mutant 4 drops lane 1's parity event from the register clock enable. It
   changes nothing at the ports, because a lane registers its parity event and its
   verdict at the same edge, and the verdict opens the gate in every cycle that the
   parity event does. ``make mutant-proofs`` proves this. It compares the clock control

@@ -208,3 +208,22 @@ hold +10.4 ps at FF, 53,966 placed cells, IR 1.64%), and the sign-off rows of
 Every open item is the conflicts run, as listed in ``tb/pending``. The hand-off
 read-back passed. The grade's ``--release`` run was not made, because a release run
 allows nothing open and the grade has the open items above.
+
+rel11b-1g15, 3f9d6c1
+--------------------
+
+The log now takes access-control denies ahead of malformed requests, and the scan chain
+heads stand on each chain's earliest leaf (``runs/log_priority.rst``). The grade's run
+for release 1.1, ``make signoff GRADE=1g15 SIGNOFF_FLAGS=--record`` in a fresh clone of
+3f9d6c1, passed with every item, the conflicts run among them, and the grade's rows in
+``tb/pending`` are gone::
+
+    PASS  bench        16 of 16 items passed, 315 s
+    PASS  clocks       24 of 24 items passed, 2838 s
+    SIGNOFF PASS sohag_acu_1g15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup fell to +24.4 ps (func) and +23.6 ps (mbist) at SS, on a path from
+``walk_fill_data[63]`` into the miss unit (``runs/worst_paths_1g15.rst``). Hold is
++10.2 ps at FF, with 2,711 hold cells. The root gates keep 61.8 ps or more of enable
+slack at SS (lane 2's gate, from ``req_valid[2]``), and the datapath gate 67.9 ps.
+The figures before and after are in ``runs/release_1_1.rst``.

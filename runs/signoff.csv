@@ -7,19 +7,19 @@ sohag_acu,bench_idle_start_ns,703
 sohag_acu,bench_load_end_ns,3135
 sohag_acu,bench_load_start_ns,1249
 sohag_acu,bench_sram_enables_per_100_cycles,1200
-sohag_acu,cell_area_um2,8231.85
+sohag_acu,cell_area_um2,8376.28
 sohag_acu,core_area_um2,17894.7
 sohag_acu,die_area_um2,28666.4
-sohag_acu,excepted_endpoints,2070
+sohag_acu,excepted_endpoints,2062
 sohag_acu,exceptions,14
-sohag_acu,hold_slack_ns,0.011672
+sohag_acu,hold_slack_ns,0.01086
 sohag_acu,max_delays_ns,10.943
 sohag_acu,period_ns,0.943
-sohag_acu,power_mw,84.2387
-sohag_acu,setup_slack_ns,0.050421
-sohag_acu,synth_cells,42826
-sohag_acu,timed_endpoints,64609
-sohag_acu,wire_length_um,567569
+sohag_acu,power_mw,84.3829
+sohag_acu,setup_slack_ns,0.023302
+sohag_acu,synth_cells,43052
+sohag_acu,timed_endpoints,64628
+sohag_acu,wire_length_um,579754
 sohag_acu_1g15,bench_checks_per_100_cycles,400
 sohag_acu_1g15,bench_hit_latency_cycles,5
 sohag_acu_1g15,bench_idle_chip_enable_cycles,0
@@ -28,16 +28,16 @@ sohag_acu_1g15,bench_idle_start_ns,695
 sohag_acu_1g15,bench_load_end_ns,2959
 sohag_acu_1g15,bench_load_start_ns,1219
 sohag_acu_1g15,bench_sram_enables_per_100_cycles,1200
-sohag_acu_1g15,cell_area_um2,8407.22
+sohag_acu_1g15,cell_area_um2,8427.47
 sohag_acu_1g15,core_area_um2,17894.7
 sohag_acu_1g15,die_area_um2,28666.4
 sohag_acu_1g15,excepted_endpoints,2064
 sohag_acu_1g15,exceptions,14
-sohag_acu_1g15,hold_slack_ns,0.010425
+sohag_acu_1g15,hold_slack_ns,0.010171
 sohag_acu_1g15,max_delays_ns,10.87
 sohag_acu_1g15,period_ns,0.87
-sohag_acu_1g15,power_mw,91.9378
-sohag_acu_1g15,setup_slack_ns,0.04199
-sohag_acu_1g15,synth_cells,43381
-sohag_acu_1g15,timed_endpoints,64615
-sohag_acu_1g15,wire_length_um,566260
+sohag_acu_1g15,power_mw,91.6047
+sohag_acu_1g15,setup_slack_ns,0.023649
+sohag_acu_1g15,synth_cells,43767
+sohag_acu_1g15,timed_endpoints,64624
+sohag_acu_1g15,wire_length_um,591898

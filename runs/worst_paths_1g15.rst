@@ -12,31 +12,30 @@ grade, from the whole sign-off run named in ``worst_paths_excerpt_1g15.rst``
      - Path
      - What limits it
      - Next for margin
-   * - func, setup at SS (+42.0 ps)
-     - ``u_bank_arbiter.debug_read`` to ``g_lane[3].u_lane_in.a_request[96]``
-     - The stage A load of lane 3. The bank grant (here from the arbiter's debug-read flag) decides
-       whether stage A moves on, and the load that follows selects the skid register
-       or the port for all 116 bits of stage A. The select (``_1523_``, then two
-       inverters) drives 38 loads. Two hold cells (72 ps) sit at the D pin, where a
-       short path meets the long one.
-     - Move the hold cells from the shared D pin to the short branch, or duplicate the
-       select for each part of the register.
-   * - mbist, setup at SS (+53.4 ps)
-     - ``g_lane[3].u_lane_in.a_request[94]`` to ``g_lane[3].u_lane_in.a_request[96]``
-     - The same select and the same two hold cells, reached from stage A's own length
-       field, which decides whether the request needs a bank. In mbist the arbiter
-       grants no lane, so the path from the grant drops out.
+   * - func, setup at SS (+24.4 ps)
+     - ``walk_fill_data[63]`` to ``u_miss_unit.held_key[7]``
+     - The walker port budget (470 ps after the mean clock arrival) and an early capture
+       clock. The held key register is clocked at 276 ps, 31 ps before the mean arrival
+       (307 ps at the reference register), behind the datapath gate, the miss unit's
+       gate and a flop-level gate.
+       The fill data bit drives 26 loads through one inverter and one buffer (84 ps),
+       then an AO32 and one hold cell (64 ps) at the D pin.
+     - A minimum input delay from the chip, which takes the hold cell off; or the fill
+       data registered once before its fan-out.
+   * - mbist, setup at SS (+23.6 ps)
+     - the same path
+     - As for func; mbist's reference register differs by 1 ps.
      - As for func.
-   * - shift, setup at SS (+4.53 ns)
-     - ``apb_paddr[2]`` to ``u_apb_bridge.state[0]``
+   * - shift, setup at SS (+4.47 ns)
+     - ``apb_paddr[2]`` to ``u_apb_bridge.request_q``
      - The port budget, half of the 10 ns shift period outside. Nothing binds in shift.
      - None needed.
-   * - func, shift and mbist, hold at FF (+10.4 ps)
-     - ``scan_in[15]`` to ``u_apb_bridge.bus_addr[7]`` (SI)
+   * - func, shift and mbist, hold at FF (+10.2 ps)
+     - ``scan_in[15]`` to ``u_apb_bridge.bus_addr[10]`` (SI)
      - The port budget. Chain 15 runs on ``pclk`` and its input may change at the mean
-       clock arrival (minimum input delay 0). The first flop of the chain is clocked
-       through a flop-level gate 10 ps after the reference register, and one hold cell
-       (19 ps) with the port buffer leaves 10.4 ps.
+       clock arrival (minimum input delay 0). The head of the chain is clocked through a
+       flop-level gate 8 ps after the reference register, and one hold cell (19 ps)
+       with the port buffer leaves 10.2 ps.
      - A minimum input delay from the chip, or a hold margin of its own for the input
        ports in the repair.
 
