@@ -33,6 +33,7 @@ include flow/flow.mk
 include formal/murphi/model.mk
 include formal/mutants/mutants.mk
 include checks/checks.mk
+include tests/extra/extra.mk
 
 # CI
 # The README's test command. Each step stops the run on failure.

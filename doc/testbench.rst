@@ -340,6 +340,37 @@ below its word. These faults are not planted, so the bench shows nothing about t
 A key whose entry lies in the faulty word is never sent after a failed run, because
 the specification does not state the verdict for it.
 
+QP bank bench
+-------------
+
+The locked bench no longer reaches a QP lookup in bank 3 that depends on the bank's QP
+address register loading for that lane, so a second bench of the same top covers it
+(``tests/extra/sohag_acu_qp_bank_tb.sv``, entry ``[[extra_bench]]`` in
+``signoff/sohag_acu_common.toml``, seeds 1 and 2, at the grade's clock). It drives the
+ports only and keeps the locked bench's clock and sampling scheme.
+
+* Eight QPs lie in QP bank 3 at random indices, half of them with one tag, and one QP
+  in each of banks 0 to 2. Each QP has its own TD and page, and the pages cover all
+  four page banks.
+* Each pair first goes alone through a miss retry and a walk for its QP key, a miss
+  retry and a walk for its page key, and an allow exactly 5 cycles after acceptance.
+* Then one lane at a time sends bursts, back to back or with gaps, over random pairs.
+  Every verdict must be an allow exactly 5 cycles after acceptance, or a permission
+  deny for the one request in six that carries another pair's TD. A walker request in
+  this phase is an error.
+* Tags return in order on each lane, no request waits more than 4 cycles for
+  ``req_ready``, and the ALLOW, DENY, RETRY and WALK counters must match the bench's
+  own counts at the end.
+
+A run takes about 2,500 cycles. ``make extra-bench`` (with ``GRADE=1g15`` for 870 ps)
+runs it outside the sign-off, and ``EXTRA_RTL_FILES`` points it at a changed copy of the
+RTL. On a copy with mutant 23 (bank 3's QP demand inverted) every seed from 1 to 40
+failed at both clocks, with errors such as::
+
+    ERROR at 606.519 ns, cycle 643: lane 1 request 3 tag 0x10 ... qpn 0xadfec3 (QP bank 3 index 176) len 702 read: got deny/permission, expected retry/miss
+
+The same seeds pass on the RTL at 943 and 870 ps. It does not catch mutants 4 and 104.
+
 Figures
 -------
 

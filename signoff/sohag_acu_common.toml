@@ -938,3 +938,9 @@ reason = "held stable by the four-phase handshake and captured only when the syn
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "walk_fill_data[0]", "walk_fill_data[1]", "walk_fill_data[2]", "walk_fill_data[3]", "walk_fill_data[4]"]
 reason = "registers are words, so the APB byte address bits are ignored, and bits 4:0 of a fill word are zero by the walker format"
+
+# QP lookups in bank 3 from one lane at a time, which the locked bench no longer reaches
+[[extra_bench]]
+top = "sohag_acu_qp_bank_tb"
+files = ["tests/extra/sohag_acu_qp_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
