@@ -1,17 +1,161 @@
 Release 1.1
 ===========
 
-Release 1.1 is 5408b64, with both grades. Its build inputs are those of 0c8d4ff, since
-5408b64 reverts the log priority of ``runs/log_priority.rst``. Both whole runs were made
-one after the other in one fresh clone of 5408b64, beside a copy of the locked limits,
-with an empty ``build/``. Commits after 5408b64 change only documents and run records.
+Release 1.1 is 3f9d6c1, with both grades signed off. It takes the violation log priority
+and the scan chain heads of ``runs/log_priority.rst``. Both whole runs and both release
+runs were made one after the other in one fresh clone of 3f9d6c1, beside a copy of the
+locked limits, with an empty ``build/``. Commits after 3f9d6c1 change documents and run
+records, and 9d35e58 adds the QP bank bench, which the sign-off runs beside the locked
+bench for the coverage and mutant checks (not at a release). With it, ``signoff run
+... --only bench,coverage,mutants`` in the working checkout caught 30 of 30 mutants in
+both grades, and 20 of 20 and 19 of 20 in control. No whole run was made with it.
 
-The 1.06 GHz grade is signed off. The 1.15 GHz grade is not: its whole run ends in
-SIGNOFF OPEN on the bench's conflicts run alone, so its ``--release`` run, which allows
-nothing open, was not made. The 1.06 GHz grade's release run passed.
-
-rel11-1g15, the 1.15 GHz grade
+rel11b-106, the 1.06 GHz grade
 ------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record``, 50 minutes::
+
+    PASS  bench        16 of 16 items passed, 551 s
+    PASS  coverage     3 of 3 items passed, 503 s
+    PASS  slack        60 of 60 items passed, 355 s
+    PASS  gatesim      24 of 24 items passed, 789 s
+    PASS  mutants      2 of 2 items passed, 909 s
+    PASS  clocks       24 of 24 items passed, 1856 s
+    SIGNOFF PASS sohag_acu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1% idle<=15%,one_lane<=40%
+    CHECK slvt_share PASS 3.59% <=25%
+    CHECK utilisation PASS 54.23% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+    build/handoff/manifest.json: 12 files, commit 3f9d6c1e0326 with local changes, sign-off: PASS
+
+The local change is ``runs/signoff.csv``, which ``--record`` writes. The grade's rows
+changed from release 1.0's, mostly the setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.06 GHz grade
+     - full5 and rel11-106 (4ea41fe, 5408b64)
+     - rel11b-106 (3f9d6c1)
+   * - Setup, SS (func)
+     - +50.4 ps
+     - +23.3 ps
+   * - Hold, FF
+     - +11.7 ps
+     - +10.9 ps
+   * - Port register skew, SS
+     - 38.4 ps
+     - 18.5 ps
+   * - Placed cells
+     - 51,341
+     - 53,806
+   * - Hold cells
+     - 2,143
+     - 3,243
+   * - SLVT share
+     - 2.33%
+     - 3.59%
+   * - IR drop
+     - 1.52%
+     - 1.52%
+   * - Idle and one-lane power
+     - 3.1% and 33.2%
+     - 3.3% and 33.1%
+   * - Mutants (all, control)
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The mutant that survives is no longer the same one. Mutant 23 is now the survivor, and
+the QP bank bench added after the release catches it (``doc/testbench.rst``).
+
+rel11b-1g15, the 1.15 GHz grade
+-------------------------------
+
+``make signoff GRADE=1g15 SIGNOFF_FLAGS=--record``, 64 minutes, with the grade's layout
+built beside the 1.06 GHz sign-off run::
+
+    PASS  bench        16 of 16 items passed, 315 s
+    PASS  coverage     3 of 3 items passed, 451 s
+    PASS  slack        60 of 60 items passed, 413 s
+    PASS  gatesim      24 of 24 items passed, 876 s
+    PASS  mutants      2 of 2 items passed, 957 s
+    PASS  clocks       24 of 24 items passed, 2838 s
+    SIGNOFF PASS sohag_acu_1g15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3% idle<=15%,one_lane<=40%
+    CHECK slvt_share PASS 3.07% <=25%
+    CHECK utilisation PASS 54.32% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+    build/1g15/handoff/manifest.json: 12 files, commit 3f9d6c1e0326 with local changes, sign-off: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.15 GHz grade
+     - 1g15-1 and rel11-1g15 (12be552, 5408b64)
+     - rel11b-1g15 (3f9d6c1)
+   * - Verdict
+     - SIGNOFF OPEN (conflicts run)
+     - SIGNOFF PASS
+   * - Setup, SS
+     - +42.0 ps (func), +53.4 ps (mbist)
+     - +24.4 ps (func), +23.6 ps (mbist)
+   * - Hold, FF
+     - +10.4 ps
+     - +10.2 ps
+   * - Port register skew, SS
+     - 38.8 ps
+     - 17.6 ps
+   * - Placed cells
+     - 53,966
+     - 54,344
+   * - Hold cells
+     - 3,380
+     - 2,711
+   * - SLVT share
+     - 10.87%
+     - 3.07%
+   * - IR drop
+     - 1.64%
+     - 1.64%
+   * - Idle and one-lane power
+     - 4.6% and 34.3%
+     - 3.1% and 33.3%
+   * - Mutants (all, control)
+     - not judged
+     - 28 of 30, 19 of 20
+
+In this run the mutant check settled neither mutant 4 nor mutant 104 as equivalent,
+though the 1.06 GHz run proved both. Both count as survivors here, beside mutant 23,
+which survives in both grades. Both figures stay above the bars (85% and 70%).
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff/release`` (and
+``build/1g15/signoff/release``) on the same clone after both whole runs. Each compares the run's figures with the
+recorded ``runs/signoff.csv`` and allows nothing open::
+
+    1.06 GHz grade, signoff run signoff/sohag_acu.toml --release, 33 minutes
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    1.15 GHz grade, signoff run signoff/sohag_acu_1g15.toml --release, 42 minutes
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Earlier release runs on 5408b64
+-------------------------------
+
+Release 1.1 was first recorded on 5408b64, before the log priority went back in. The
+1.06 GHz grade passed there too, and the 1.15 GHz grade ended in SIGNOFF OPEN on the
+bench's conflicts run, so its release run was not made. Those runs follow.
+
+rel11-1g15, the 1.15 GHz grade (5408b64)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff GRADE=1g15 SIGNOFF_FLAGS=--record``, 39 minutes, with every figure equal
 to run 1g15-1 (``runs/grade_1g15.rst``)::
@@ -28,8 +172,8 @@ to run 1g15-1 (``runs/grade_1g15.rst``)::
 
 The local change is ``runs/signoff.csv``, which ``--record`` writes.
 
-rel11-106, the 1.06 GHz grade
------------------------------
+rel11-106, the 1.06 GHz grade (5408b64)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--record``, 45 minutes. Every figure equals run full5 of
 release 1.0 (setup +50.4 ps at SS, hold +11.7 ps at FF, 51,341 placed cells, IR 1.52%),
@@ -51,14 +195,11 @@ and the grade's rows of ``runs/signoff.csv`` came out unchanged::
     tolerance 1.0 ps: PASS
     build/handoff/manifest.json: 12 files, commit 5408b646f92e with local changes, sign-off: PASS
 
-Release run, 1.06 GHz grade
----------------------------
+Release run, 1.06 GHz grade (5408b64)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/sohag_acu.toml --release --out build/signoff/release`` on the same
 clone after rel11-106, 31 minutes. It compares the run's figures with the committed
 ``runs/signoff.csv`` and allows nothing open::
 
     SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Release 1.1 therefore holds the 1.06 GHz grade signed off and the 1.15 GHz grade with
-every timing, physical and power figure met and the conflicts run of the bench open.
