@@ -453,17 +453,18 @@ What the bench does not reach:
     reads ``BRIDGE_STATUS`` right after the write, and that read must end without
     ``apb_pslverr``.
 
-  Mutant 23 survives in both grades. It inverts bank 3's QP demand in the bank
-  arbiter, so that bank 3's QP address register loads when a lane wants another bank
-  and not when a lane wants bank 3. Before the log took access-control denies first,
-  the conflicts run with seed 2 caught it (rel11-106). Which check of that run failed
-  was not recorded. No run of the bench now reaches a verdict that the stale address
-  changes, so this is a weakness of the bench, listed here until a sharper test
-  catches it.
+  Mutant 23 inverts bank 3's QP demand in the bank arbiter, so that bank 3's QP
+  address register loads when a lane wants another bank and not when a lane wants bank
+  3. Before the log took access-control denies first, the conflicts run with seed 2
+  caught it (rel11-106), and with the log priority no run of the locked bench does, in
+  either grade (rel11b-106, rel11b-1g15). The QP bank bench catches it with seed 1.
+  With that bench in, ``signoff run ... --only bench,coverage,mutants`` on 9d35e58
+  caught 30 of 30 mutants in both grades, 20 of 20 in control at 943 ps and 19 of 20
+  at 870 ps, where mutant 104 was again left unsettled.
 
-  Mutants 4 and 104 count as survivors in the 1.15 GHz grade only, because the mutant
-  check's own proof settled neither in that run, while it proved both equivalent in
-  the 1.06 GHz run. Mutant 104 inverts the miss unit's held request kind on a fill.
+  Mutants 4 and 104 counted as survivors in the 1.15 GHz grade's whole run only,
+  because the mutant check's own proof settled neither there, while it proved both
+  equivalent in the 1.06 GHz run. The QP bank bench does not catch either. Mutant 104 inverts the miss unit's held request kind on a fill.
 
   Mutant 4 drops lane 1's parity event from the register clock enable. It
   changes nothing at the ports, because a lane registers its parity event and its
