@@ -460,11 +460,13 @@ What the bench does not reach:
   either grade (rel11b-106, rel11b-1g15). The QP bank bench catches it with seed 1.
   With that bench in, ``signoff run ... --only bench,coverage,mutants`` on 9d35e58
   caught 30 of 30 mutants in both grades, 20 of 20 in control at 943 ps and 19 of 20
-  at 870 ps, where mutant 104 was again left unsettled.
+  at 870 ps, where mutant 104 was again left unsettled. The whole run head-106 on
+  c463491 caught 30 of 30 and 19 of 20.
 
-  Mutants 4 and 104 counted as survivors in the 1.15 GHz grade's whole run only,
-  because the mutant check's own proof settled neither there, while it proved both
-  equivalent in the 1.06 GHz run. The QP bank bench does not catch either. Mutant 104 inverts the miss unit's held request kind on a fill.
+  The mutant check's own proof settles mutants 4 and 104 as equivalent in some runs
+  and not in others on the same RTL, and an unsettled one counts as a survivor. In
+  rel11b-1g15 it settled neither, and in head-106 (``runs/release_1_1.rst``) not 104.
+  The QP bank bench does not catch either. Mutant 104 inverts the miss unit's held request kind on a fill.
 
   Mutant 4 drops lane 1's parity event from the register clock enable. It
   changes nothing at the ports, because a lane registers its parity event and its

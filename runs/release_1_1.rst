@@ -8,7 +8,8 @@ locked limits, with an empty ``build/``. Commits after 3f9d6c1 change documents 
 records, and 9d35e58 adds the QP bank bench, which the sign-off runs beside the locked
 bench for the coverage and mutant checks (not at a release). With it, ``signoff run
 ... --only bench,coverage,mutants`` in the working checkout caught 30 of 30 mutants in
-both grades, and 20 of 20 and 19 of 20 in control. No whole run was made with it.
+both grades, and 20 of 20 and 19 of 20 in control. The whole run head-106 on c463491
+follows below. No whole run of the 1.15 GHz grade was made with it.
 
 rel11b-106, the 1.06 GHz grade
 ------------------------------
@@ -146,6 +147,25 @@ recorded ``runs/signoff.csv`` and allows nothing open::
 
     1.15 GHz grade, signoff run signoff/sohag_acu_1g15.toml --release, 42 minutes
     SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+head-106, the 1.06 GHz grade with the QP bank bench
+--------------------------------------------------
+
+``make signoff`` (without ``--record``) in a fresh clone of c463491 with an empty
+``build/``, 53 minutes. The layout and every timing and power figure equal rel11b-106,
+and the record check compares them with the committed ``runs/signoff.csv``::
+
+    PASS  bench        16 of 16 items passed, 452 s
+    PASS  coverage     3 of 3 items passed, 469 s
+    PASS  mutants      2 of 2 items passed, 913 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1% idle<=15%,one_lane<=40%
+    CHECK slvt_share PASS 3.59% <=25%
+
+The mutant check caught 30 of 30, mutant 23 among them, and 19 of 20 in control. Its
+proof left mutant 104 unsettled in this run, where it proved it equivalent in
+rel11b-106 on the same RTL.
 
 Earlier release runs on 5408b64
 -------------------------------

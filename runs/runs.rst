@@ -275,3 +275,17 @@ given in its record.
      - 3.07%
      - 0.346
      - `release_1_1.rst <release_1_1.rst>`_
+   * - head-106
+     - c463491 (QP bank bench)
+     - sign-off (whole, fresh clone), SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,806
+     - 54.2% placed
+     - 3.59%
+     - 0.341
+     - `release_1_1.rst <release_1_1.rst>`_

@@ -99,10 +99,11 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
 
 - Mutant 23 (bank 3's QP demand inverted in the bank arbiter) survives the locked bench
   in both grades since the log priority went in. The QP bank bench added after the
-  release (9d35e58) catches it, and with it the mutant check caught 30 of 30 in both
-  grades in runs of the function checks only. No whole run has been made with it yet.
-  The 1.15 GHz runs count mutant 104 as a survivor, because their proof left it
-  unsettled, where the 1.06 GHz runs prove it equivalent
+  release (9d35e58) catches it. With it the mutant check caught 30 of 30 in both grades
+  (function checks only), and the 1.06 GHz grade's whole run head-106 on c463491 gave
+  SIGNOFF PASS ([runs/release_1_1.rst](runs/release_1_1.rst)). No whole run of the
+  1.15 GHz grade has been made with it. The check's proof settles mutant 104 in some
+  runs and not in others, and an unsettled mutant counts as a survivor
   ([doc/testbench.rst](doc/testbench.rst)).
 - The bench's unknown-value check on `verdict_valid` acts only in a four-state
   simulation, and the sign-off bench is two-state. `make own-checks` runs the four-state
