@@ -461,12 +461,26 @@ What the bench does not reach:
   With that bench in, ``signoff run ... --only bench,coverage,mutants`` on 9d35e58
   caught 30 of 30 mutants in both grades, 20 of 20 in control at 943 ps and 19 of 20
   at 870 ps, where mutant 104 was again left unsettled. The whole run head-106 on
-  c463491 caught 30 of 30 and 19 of 20.
+  c463491 caught 30 of 30 and 19 of 20, and the whole runs rel11c-1g15 and rel11c-106
+  on 511729c caught 30 of 30 and 20 of 20 in both grades (``runs/release_1_1.rst``).
+  The locked bench alone catches 29 of 30 (96.7%) and all in control there, which is
+  the figure that binds at a release.
 
   The mutant check's own proof settles mutants 4 and 104 as equivalent in some runs
   and not in others on the same RTL, and an unsettled one counts as a survivor. In
-  rel11b-1g15 it settled neither, and in head-106 (``runs/release_1_1.rst``) not 104.
-  The QP bank bench does not catch either. Mutant 104 inverts the miss unit's held request kind on a fill.
+  rel11b-1g15 it settled neither, in head-106 not 104, and in rel11b-106, rel11c-1g15
+  and rel11c-106 both. The QP bank bench does not catch either.
+
+  Mutant 104 inverts ``held_kind`` in the miss unit where ``if (fill_take)`` chooses
+  between a new fill's kind and the held one. Read as the held value inverted, it
+  makes the register flip at each edge of the unit clock that takes no fill. A reading
+  of the RTL, which is not a proof, finds no output that sees it: every use of
+  ``held_kind`` (the match against the waiting slots, the start of the fill engine and
+  the bank claims) is qualified by ``held_valid``, which is set only at an edge that
+  takes a fill, and at that edge both designs load the fill's kind. A miter of the
+  miss unit against a copy with this change, with the unit's clock gate written as a
+  clock enable, was given to a PDR model checker for 30 minutes and did not settle, so
+  the project has no proof of its own for this mutant.
 
   Mutant 4 drops lane 1's parity event from the register clock enable. It
   changes nothing at the ports, because a lane registers its parity event and its

@@ -6,10 +6,74 @@ and the scan chain heads of ``runs/log_priority.rst``. Both whole runs and both 
 runs were made one after the other in one fresh clone of 3f9d6c1, beside a copy of the
 locked limits, with an empty ``build/``. Commits after 3f9d6c1 change documents and run
 records, and 9d35e58 adds the QP bank bench, which the sign-off runs beside the locked
-bench for the coverage and mutant checks (not at a release). With it, ``signoff run
-... --only bench,coverage,mutants`` in the working checkout caught 30 of 30 mutants in
-both grades, and 20 of 20 and 19 of 20 in control. The whole run head-106 on c463491
-follows below. No whole run of the 1.15 GHz grade was made with it.
+bench for the coverage and mutant checks (not at a release). No design, constraint or
+flow file has changed since.
+
+The same sequence was made again on 511729c, which has the QP bank bench: runs
+rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
+``build/``. Both grades' routed DEFs are byte for byte those of rel11b, and every
+recorded figure is equal. The sections below give rel11c first, then rel11b.
+
+rel11c on 511729c, with the QP bank bench
+-----------------------------------------
+
+``make signoff GRADE=1g15 SIGNOFF_FLAGS=--record`` (64 minutes), then ``make signoff
+SIGNOFF_FLAGS=--record`` (50 minutes), then the two ``--release`` runs (33 and
+41 minutes), in that order. ``--record`` left ``runs/signoff.csv`` as
+committed, so both hand-off manifests name 511729c without local changes.
+
+rel11c-1g15::
+
+    PASS  slack        60 of 60 items passed, 395 s
+    PASS  bench        16 of 16 items passed, 443 s
+    PASS  coverage     3 of 3 items passed, 506 s
+    PASS  gatesim      24 of 24 items passed, 814 s
+    PASS  mutants      2 of 2 items passed, 885 s
+    PASS  clocks       24 of 24 items passed, 2524 s
+    SIGNOFF PASS sohag_acu_1g15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3% idle<=15%,one_lane<=40%
+    CHECK slvt_share PASS 3.07% <=25%
+    CHECK utilisation PASS 54.32% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+    build/1g15/handoff/manifest.json: 12 files, commit 511729c9d6f5, sign-off: PASS
+
+rel11c-106::
+
+    PASS  bench        16 of 16 items passed, 327 s
+    PASS  slack        60 of 60 items passed, 344 s
+    PASS  coverage     3 of 3 items passed, 521 s
+    PASS  gatesim      24 of 24 items passed, 767 s
+    PASS  mutants      2 of 2 items passed, 900 s
+    PASS  clocks       24 of 24 items passed, 1822 s
+    SIGNOFF PASS sohag_acu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1% idle<=15%,one_lane<=40%
+    CHECK slvt_share PASS 3.59% <=25%
+    CHECK utilisation PASS 54.23% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+    build/handoff/manifest.json: 12 files, commit 511729c9d6f5, sign-off: PASS
+
+Release runs::
+
+    1.06 GHz grade, signoff run signoff/sohag_acu.toml --release, 33 minutes
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    1.15 GHz grade, signoff run signoff/sohag_acu_1g15.toml --release, 41 minutes
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In both whole runs the mutant check caught 30 of 30 mutants and 20 of 20 in control,
+with mutant 23 caught by the QP bank bench and mutants 4 and 104 proved equivalent by
+the check. The locked bench alone catches 29 of 30 (96.7%) and 100% in control, the
+figures that bind at a release. In both release runs, which count the locked bench
+only, the check left mutant 104 unsettled again and lists mutants 23 and 104 as
+survivors: 29 of 30 and 19 of 20, above the bars of 85% and 70%.
 
 rel11b-106, the 1.06 GHz grade
 ------------------------------

@@ -289,3 +289,31 @@ given in its record.
      - 3.59%
      - 0.341
      - `release_1_1.rst <release_1_1.rst>`_
+   * - rel11c-1g15
+     - 511729c (QP bank bench), GRADE=1g15 (870 ps)
+     - sign-off (whole, fresh clone), SIGNOFF PASS
+     - +23.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,344
+     - 54.3% placed
+     - 3.07%
+     - 0.346
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - rel11c-106
+     - 511729c (QP bank bench)
+     - sign-off (whole, fresh clone), SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,806
+     - 54.2% placed
+     - 3.59%
+     - 0.341
+     - `release_1_1.rst <release_1_1.rst>`_
