@@ -473,14 +473,23 @@ What the bench does not reach:
 
   Mutant 104 inverts ``held_kind`` in the miss unit where ``if (fill_take)`` chooses
   between a new fill's kind and the held one. Read as the held value inverted, it
-  makes the register flip at each edge of the unit clock that takes no fill. A reading
-  of the RTL, which is not a proof, finds no output that sees it: every use of
-  ``held_kind`` (the match against the waiting slots, the start of the fill engine and
-  the bank claims) is qualified by ``held_valid``, which is set only at an edge that
-  takes a fill, and at that edge both designs load the fill's kind. A miter of the
-  miss unit against a copy with this change, with the unit's clock gate written as a
-  clock enable, was given to a PDR model checker for 30 minutes and did not settle, so
-  the project has no proof of its own for this mutant.
+  makes the register flip at each edge of the unit clock that takes no fill. No output
+  sees it: every use of ``held_kind`` (the match against the waiting slots, the start
+  of the fill engine and the bank claims) is qualified by ``held_valid``, which is set
+  only at an edge that takes a fill, and at that edge both designs load the fill's
+  kind. ``make mutant-proofs`` proves this. It makes two copies of the miss unit from
+  the RTL, one with this change, and writes the unit's root clock gate in both as a
+  clock enable on ``clk`` (``formal/mutants/gate_to_enable.py``: a register behind the
+  gate loads at an edge exactly when the gate's enable or test enable was high before
+  it), so that one clock steps the proof. The miter compares every output and every
+  register but ``held_kind`` in every cycle from a start of zeros, with all inputs
+  free, and k-induction of depth 3 proves it in under a minute. Undefined values
+  (out-of-range selects) read as 0 in both copies. A control copy that inverts the
+  kind a fill loads fails the same miter at step 2, and the target fails unless it
+  does. The proof covers the miss unit alone, which holds every use of the register,
+  and rests on that rewrite of its clock gate. Before it, a PDR model checker given a
+  miter of the outputs alone, with the gate modelled as a cell and then as an enable,
+  did not settle in 30 minutes either time.
 
   Mutant 4 drops lane 1's parity event from the register clock enable. It
   changes nothing at the ports, because a lane registers its parity event and its

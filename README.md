@@ -106,9 +106,8 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
 - The mutant check's proof settles mutant 104 (the miss unit's held fill kind inverted
   on its hold path) in some runs and not in others on the same RTL, and an unsettled
   mutant counts as a survivor: both release runs on 511729c gave 19 of 20 in control
-  for it. A reading of the RTL finds it unobservable, but the project's own
-  model-checking attempt did not settle within 30 minutes, so there is no proof
-  ([doc/testbench.rst](doc/testbench.rst)).
+  for it. `make mutant-proofs` now proves that it changes no output of the miss unit
+  ([doc/testbench.rst](doc/testbench.rst)); the sign-off check does not read that proof.
 - The bench's unknown-value check on `verdict_valid` acts only in a four-state
   simulation, and the sign-off bench is two-state. `make own-checks` runs the four-state
   reset check on the netlist.
@@ -127,7 +126,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, and the mutant proof; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
+| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, and the mutant proofs; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
 | `make synth` | synthesis of the RTL at SS |
 | `make place` | floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make hold-report` | hold cells of the final layout by endpoint class |
@@ -138,7 +137,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views (`make handoff-check`) |
 | `make worst-paths` | excerpts of the worst paths of the last whole run into `runs/` |
-| `make mutant-proofs` | the proof that mutant 4 changes no output |
+| `make mutant-proofs` | the proofs that mutants 4 and 104 change no output, and a control copy that the second proof must fail |
 | `python3 -m pytest tests` | reference model and check-script tests |
 
 ## Documents
