@@ -61,7 +61,16 @@ ci-grade:
 # The whole flow to GDS, the hand-off views, the sign-off command, the project's own checks, the
 # hold cell and root gate reports and a read-back of the views. Every part runs before the result is judged, so
 # one failure does not hide another.
-.PHONY: signoff handoff
+# signoff-all rebuilds every result: the whole sign-off of both grades, one after the other, and the
+# mutant proofs. Each part runs even if an earlier one failed.
+.PHONY: signoff handoff signoff-all
+signoff-all:
+	status=0; \
+	$(MAKE) signoff GRADE= || status=1; \
+	$(MAKE) signoff GRADE=1g15 || status=1; \
+	$(MAKE) mutant-proofs GRADE= || status=1; \
+	exit $$status
+
 signoff: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) handoff
 	status=0; \

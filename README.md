@@ -136,6 +136,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views (`make handoff-check`) |
+| `make signoff-all` | every result from the committed files: `make signoff` for the 1.06 GHz grade, then for the 1.15 GHz grade, then `make mutant-proofs`; each part runs even if an earlier one fails |
 | `make worst-paths` | excerpts of the worst paths of the last whole run into `runs/` |
 | `make mutant-proofs` | the proofs that mutants 4 and 104 change no output, and a control copy that the second proof must fail |
 | `python3 -m pytest tests` | reference model and check-script tests |
