@@ -23,6 +23,7 @@ FORCE:
 CHECK_SLVT_MAX_PCT := 25
 CHECK_IDLE_MAX_PCT := 15
 CHECK_ONE_LANE_MAX_PCT := 40
+CHECK_LEAKAGE_MAX_MW := 1.0
 
 # LAYOUT UNDER CHECK
 # The latest stage of the flow that wrote both a netlist and a DEF, with the parasitics of that stage or of the
@@ -89,6 +90,7 @@ power-ratios: $(foreach run,$(CHECK_BENCH_RUNS),$(CHECK_DIR)/sim/$(run)/run.log)
 		--clock-ns $(CHECK_CLOCK_NS) --clock-tree $(CHECK_CLOCK_TREE) --openroad "$(CHECK_OPENROAD)" \
 		$(foreach run,$(CHECK_BENCH_RUNS),--run $(run)=$(CHECK_DIR)/sim/$(run)/run.log) \
 		--idle-limit $(CHECK_IDLE_MAX_PCT) --one-lane-limit $(CHECK_ONE_LANE_MAX_PCT) \
+		--leakage-limit $(CHECK_LEAKAGE_MAX_MW) \
 		--work $(CHECK_DIR)/power --out $(CHECK_DIR)
 
 slvt-share:

@@ -135,15 +135,17 @@ def measure(args, result):
         raise CheckError("full_load standard-cell power is not positive")
     idle = 100 * powers["idle"]["cells_mw"] / full
     one_lane = 100 * powers["one_lane"]["cells_mw"] / full
-    passed = idle <= args.idle_limit and one_lane <= args.one_lane_limit
+    leakage = max(power["leakage_mw"] for power in powers.values())
+    passed = idle <= args.idle_limit and one_lane <= args.one_lane_limit and leakage <= args.leakage_limit
     bench_failed = [name for name, item in prepared.items() if not item["run"]["passed"]]
     remarks = []
     if bench_failed:
         remarks.append("bench failed in " + ", ".join(sorted(bench_failed)))
     if not args.spef:
         remarks.append("estimate on placement parasitics, no extracted parasitics of the routed layout")
-    return result.finish(passed and not remarks, f"idle={idle:.1f}%,one_lane={one_lane:.1f}%",
-                         f"idle<={args.idle_limit:g}%,one_lane<={args.one_lane_limit:g}%", "; ".join(remarks))
+    return result.finish(passed and not remarks, f"idle={idle:.1f}%,one_lane={one_lane:.1f}%,leakage={leakage:.2f}mW",
+                         f"idle<={args.idle_limit:g}%,one_lane<={args.one_lane_limit:g}%,leakage<={args.leakage_limit:g}mW",
+                         "; ".join(remarks))
 
 
 def main(argv=None):
@@ -160,6 +162,7 @@ def main(argv=None):
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--idle-limit", type=float, default=15.0)
     parser.add_argument("--one-lane-limit", type=float, default=40.0)
+    parser.add_argument("--leakage-limit", type=float, default=1.0, help="standard-cell leakage at SS in mW")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)

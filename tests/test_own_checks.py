@@ -208,17 +208,19 @@ FAKE_POWER = textwrap.dedent("""\
     cells = {{"idle": {idle}, "one_lane": {one_lane}, "full_load": 10.0}}[name] * 1e-3
     print("Annotated {annotated} pin activities.")
     print("leaf pins 1000")
-    print("Sequential {{0:.3e}} 0 1.0e-05 {{0:.3e}} 50.0%".format(cells / 2))
-    print("Combinational {{0:.3e}} 0 1.0e-05 {{0:.3e}} 30.0%".format(cells / 4))
+    print("Sequential {{0:.3e}} 0 {leakage:.3e} {{0:.3e}} 50.0%".format(cells / 2))
+    print("Combinational {{0:.3e}} 0 {leakage:.3e} {{0:.3e}} 30.0%".format(cells / 4))
     print("Clock {{0:.3e}} 0 0 {{0:.3e}} 20.0%".format(cells / 4))
     print("Macro 1.0e-03 0 1.0e-04 1.1e-03 0%")
     print("Pad 0 0 0 0 0%")
     """)
 
 
-def power_case(tmp_path, idle=1.0, one_lane=3.0, annotated=990, with_spef=True, idle_verdict="BENCH PASS"):
+def power_case(tmp_path, idle=1.0, one_lane=3.0, annotated=990, with_spef=True, idle_verdict="BENCH PASS",
+               leakage_mw=0.02):
     tool = tmp_path / "fake_power.py"
-    tool.write_text(FAKE_POWER.format(python=sys.executable, idle=idle, one_lane=one_lane, annotated=annotated))
+    tool.write_text(FAKE_POWER.format(python=sys.executable, idle=idle, one_lane=one_lane, annotated=annotated,
+                                      leakage=leakage_mw * 1e-3 / 2))
     tool.chmod(tool.stat().st_mode | stat.S_IEXEC)
     layout = tmp_path / "layout.def"
     layout.write_text("VERSION 5.8 ;\n")
@@ -242,7 +244,8 @@ def power_case(tmp_path, idle=1.0, one_lane=3.0, annotated=990, with_spef=True, 
 def test_power_ratios_pass(tmp_path):
     result = power_case(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert result_line(result.stdout) == "CHECK power_ratios PASS idle=10.0%,one_lane=30.0% idle<=15%,one_lane<=40%"
+    assert result_line(result.stdout) == ("CHECK power_ratios PASS idle=10.0%,one_lane=30.0%,leakage=0.02mW "
+                                          "idle<=15%,one_lane<=40%,leakage<=1mW")
 
 
 def test_power_ratios_fail_on_idle_power(tmp_path):
@@ -255,6 +258,12 @@ def test_power_ratios_fail_on_one_lane_power(tmp_path):
     result = power_case(tmp_path, one_lane=4.5)
     assert result.returncode == 1
     assert "one_lane=45.0%" in result_line(result.stdout)
+
+
+def test_power_ratios_fail_on_leakage(tmp_path):
+    result = power_case(tmp_path, leakage_mw=1.2)
+    assert result.returncode == 1
+    assert result_line(result.stdout).startswith("CHECK power_ratios FAIL idle=10.0%,one_lane=30.0%,leakage=1.20mW")
 
 
 def test_power_ratios_estimate_never_passes(tmp_path):
