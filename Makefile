@@ -44,6 +44,7 @@ ci:
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_RESULTS)/2_1_gpl.v
 	$(MAKE) ci-early
 	$(MAKE) mutant-proofs
+	$(MAKE) extra-bench-mutant
 	$(MAKE) ci-grade GRADE=1g15
 
 ci-function:

@@ -19,3 +19,32 @@ extra-bench: $(CHECK_DIR)/cells/asap7_L.v
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || status=1; \
 	done; \
 	exit $$status
+
+# MUTANT 23
+# Bank 3's QP demand inverted in the bank arbiter, the mutant that the locked bench misses. The copy is made
+# from the RTL and stops if the expression has moved. The target fails unless the bench fails on every seed.
+EXTRA_MUTANT_DIR := $(BUILD)/extra_bench_mutant23
+EXTRA_MUTANT := $(EXTRA_MUTANT_DIR)/acu_bank_arbiter.sv
+EXTRA_MUTANT_FROM := & (lane_qp_bank[2*lane +: 2] == 2'(bank)));
+EXTRA_MUTANT_TO := & ((lane_qp_bank[2*lane +: 2] == 2'(bank)) ^ (bank == 3)));
+
+$(EXTRA_MUTANT): rtl/acu_bank_arbiter.sv tests/extra/extra.mk
+	@mkdir -p $(@D)
+	grep -c -F "lane_needs_bank[lane] $(EXTRA_MUTANT_FROM)" $< | grep -qx 1
+	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
+		open(sys.argv[2], "w").write(text.replace("lane_needs_bank[lane] " + sys.argv[3], "lane_needs_bank[lane] " + sys.argv[4]))' \
+		$< $@ "$(EXTRA_MUTANT_FROM)" "$(EXTRA_MUTANT_TO)"
+	grep -c -F "$(EXTRA_MUTANT_TO)" $@ | grep -qx 1
+
+.PHONY: extra-bench-mutant
+extra-bench-mutant: $(EXTRA_MUTANT)
+	-$(MAKE) --no-print-directory extra-bench EXTRA_BENCH=$(EXTRA_MUTANT_DIR) \
+		EXTRA_RTL_FILES="$(patsubst rtl/acu_bank_arbiter.sv,$(EXTRA_MUTANT),$(RTL_FILES))"
+	status=0; \
+	for seed in $(EXTRA_BENCH_SEEDS); do \
+		log=$(EXTRA_MUTANT_DIR)/seed$$seed.log; \
+		if [ ! -s $$log ] || ! grep -q '^run qp_bank seed' $$log; then echo "seed $$seed: no run"; status=1; \
+		elif tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "seed $$seed: mutant 23 passed the bench"; status=1; \
+		else echo "seed $$seed: mutant 23 caught"; fi; \
+	done; \
+	exit $$status

@@ -89,8 +89,8 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
 
 - Equivalence: 5 of 30,674 compare points (APB read data) rest on 20,000 random cycles,
   not a proof, and both netlists are compared with `scan_en` and `test_mode` at 0.
-- DRC runs the deck on sampled windows (62 of the die's 308), and markers in 20 rules
-  that stock blocks also break are not judged.
+- DRC runs the deck on sampled windows (62 of the die's 308), and markers in 19 rules
+  (20 in the 1.15 GHz grade) that stock blocks also break are not judged.
 - LVS traces the GDS's metal and vias to the cells' pins. The kit has no LVS deck, so no
   device is extracted, and the macros are black boxes.
 - The SRAM macros have typical-only timing views and no power model, so their timing, the
@@ -126,13 +126,14 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, and the mutant proofs; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
+| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs and the QP bank bench on mutant 23; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
 | `make synth` | synthesis of the RTL at SS |
 | `make place` | floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make hold-report` | hold cells of the final layout by endpoint class |
 | `make root-gates` | enable slack of every root clock gate, with the last whole run's parasitics |
 | `make log-probe` | the conflicts run on the RTL with a monitor on the violation log |
-| `make extra-bench` | the QP bank bench on the RTL at the grade's clock, seeds 1 and 2 (`EXTRA_RTL_FILES` for a changed copy) |
+| `make extra-bench` | the QP bank bench on the RTL at the grade's clock, seeds 1 and 2 (`EXTRA_BENCH_SEEDS` for others, `EXTRA_RTL_FILES` for a changed copy) |
+| `make extra-bench-mutant` | the QP bank bench on a copy with mutant 23, which fails unless every seed fails ([runs/qp_bank_bench.rst](runs/qp_bank_bench.rst)) |
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views (`make handoff-check`) |
