@@ -102,15 +102,16 @@ that covers it.
      - minor
      - Macros are clocked about 50 ps ahead of their bank request registers, and hold
        buffers are budgeted for the rest.
-     - Clock tree run report of hold at the macro pins at FF, hold buffer count in
-       the run table
+     - Clock tree run report of hold at the macro pins at FF, hold cells by class in
+       ``make hold-report`` (``runs/hold_repair.rst``)
    * - 12
      - A tracker entry holding either a page or a QP must compare 64 bits with each
        lane, not 41.
      - minor
      - Separate page entries (``TRACKER_DEPTH``) and 4 QP entries, compared over 40 and
        24 bits.
-     - Cell count by unit in the first synthesis run record
+     - Entry widths in ``rtl/acu_tracker.sv``, cost per entry in
+       ``runs/tracker_depth.rst``
    * - 13
      - Bump rows at y = 25, 75 and 125 on a 126 um die left the north 51 um without a
        pad.
@@ -123,7 +124,8 @@ that covers it.
      - minor
      - Lane gates at the north end of the root cluster, trees below them held to
        about 230 ps.
-     - Gating-check slack per root gate in the run table after every clock tree
+     - Gating-check slack per root gate in the flow's report after every clock tree,
+       and ``make root-gates`` on the routed layout
    * - 15
      - Two requests that share a set evict each other for ever (QPs 0x001 and 0x401
        retried every 100 cycles offset by 50, or three pages in one two-way set).

@@ -177,8 +177,9 @@ bumps. Over each macro, M5 and M7 have denser straps of their own.
      - 1.0
      - power only, fed by the bumps
 
-The macros draw most of the current. At full-load power sign-off counts 67.5 of 84.7 mW
-in them, with 3.0 mW added to each 256x64 macro and 1.8 mW to each 256x32 macro. Their
+The macros draw most of the current. Sign-off counts 84.4 mW at full load in run
+rel11c-106, about four fifths of it in the macros, with 3.0 mW added to each 256x64 macro
+and 1.8 mW to each 256x32 macro. Their
 supplies are M4 bars across their full width, VDD and VSS in turn every 0.384. With the
 core straps alone, the worst 256x32 macro had a single VDD strap on M5 above it, and the
 nearest VDD strap on M7 stood 4.5 away, so its whole current ran along M6 and into that

@@ -14,7 +14,8 @@ given as an input or output delay on ``clk``. The block uses the rest, less 28 p
 uncertainty. Lane buses are flattened, lane ``i`` in bits ``[W*i+W-1 : W*i]``.
 Every port also has a minimum delay of 0 from the same reference, so the chip may change
 an input at the clock edge and needs no hold time from the block's outputs. The block
-holds its inputs with its own hold cells (about 1,300 in the final layout). Delays count
+holds its inputs with its own hold cells (about 1,950 in the 1.06 GHz grade's final layout
+and 1,400 in the 1.15 GHz grade's, runs rel11c-106 and rel11c-1g15). Delays count
 from the mean clock arrival at the block's registers, so a top timed from the block's
 Liberty view must be held to these budgets rather than to the view's own arcs.
 
@@ -62,8 +63,8 @@ Liberty view must be held to these budgets rather than to the view's own arcs.
      -
 
 ``req_ready`` is driven by a register and never depends on ``req_valid`` in the same
-cycle. ``req_valid`` also feeds its lane's root clock gate, which is the tightest path
-behind the north edge, so the 425 ps input delay must not grow. Verdicts have no
+cycle. ``req_valid`` also feeds its lane's root clock gate, and it starts the block's worst
+setup path in both grades, so the 425 ps input delay must not grow. Verdicts have no
 back-pressure, and the DMA engine must take a verdict in the cycle it is valid.
 
 Pins
@@ -202,45 +203,71 @@ Power
 -----
 
 Power is taken at SS (0.63 V, 100 C) from the testbench runs ``idle``, ``one_lane`` and
-``full_load`` on the final netlist with the sign-off run's extracted parasitics
-(``make own-checks``, run full5 on 4ea41fe). The ratio is the standard-cell power of a run
-over that of ``full_load``. The specification limits it to 15% when idle and 40% with one
-lane, and no macro chip enable may be asserted in an idle cycle.
+``full_load`` on the final netlist with the sign-off run's extracted parasitics, each at
+its grade's clock (``make own-checks``, runs rel11c-106 and rel11c-1g15 on 511729c). The
+ratio is the standard-cell power of a run over that of ``full_load``. The specification
+limits it to 15% when idle and 40% with one lane, and no macro chip enable may be asserted
+in an idle cycle. The standard-cell leakage has a budget of 1.0 mW at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Grade
+     - Run
      - Standard cells (mW)
      - of which leakage (mW)
      - Macros, estimate (mW)
      - Total, estimate (mW)
      - Ratio
-   * - ``idle``
-     - 0.49
-     - 0.39
+   * - 1.06 GHz
+     - ``idle``
+     - 0.52
+     - 0.43
      - 0
-     - 0.49
-     - 3.1%
-   * - ``one_lane``
-     - 5.13
-     - 0.38
+     - 0.52
+     - 3.3%
+   * - 1.06 GHz
+     - ``one_lane``
+     - 5.15
+     - 0.43
      - 7.8
-     - 12.9
-     - 33.2%
-   * - ``full_load``
-     - 15.47
-     - 0.36
+     - 13.0
+     - 33.1%
+   * - 1.06 GHz
+     - ``full_load``
+     - 15.57
+     - 0.42
      - 31.2
-     - 46.7
+     - 46.8
+     - 100%
+   * - 1.15 GHz
+     - ``idle``
+     - 0.54
+     - 0.43
+     - 0
+     - 0.54
+     - 3.1%
+   * - 1.15 GHz
+     - ``one_lane``
+     - 5.71
+     - 0.44
+     - 8.5
+     - 14.2
+     - 33.3%
+   * - 1.15 GHz
+     - ``full_load``
+     - 17.13
+     - 0.42
+     - 33.8
+     - 50.9
      - 100%
 
 The macro column is the specification's 3.0 mW for each active 256x64 macro and 1.8 mW
-for each active 256x32 macro, at the chip-enable rate that the bench measures: all twelve
+for each active 256x32 macro (3.25 and 1.95 mW at 870 ps), at the chip-enable rate that the bench measures: all twelve
 in every cycle under full load, the two page macros of one bank and one QP macro with one lane,
-and none when idle. The macros' own Liberty view gives 35.8 mW in both loaded runs and
+and none when idle. The macros' own Liberty view gives 35.8 mW (38.6 mW at 870 ps) in both loaded runs and
 1.5 mW idle whatever their activity, so it is left out of the table. The sign-off
-command's power figure (84.2 mW under full load) adds both.
+command's power figure under full load (84.4 mW, and 91.6 mW at 870 ps) adds both.
 
 Estimates
 ---------
@@ -294,7 +321,7 @@ The Liberty views are written from the functional constraints. Pin positions, bu
 chain lengths in these notes come from the same layout, and ``make integration-tables``
 writes them again after the final run.
 
-The block is signed off at release 1.0 (the README names the commit and the runs). The
+Both grades are signed off at release 1.1 (the README names the commit and the runs). The
 views handed off are the ones that ``make signoff`` builds from that commit, and
 ``make handoff-check`` reads them back as described in ``runs/handoff_views.rst``.
 
@@ -312,5 +339,5 @@ period.
 same file names as above. Its layout differs from the 1.06 GHz one cell by cell, because
 synthesis maps for 870 ps, so the two grades' netlists, SPEF and Liberty views are not
 interchangeable. The grade's power, on its routed netlist at 870 ps with the same bench
-runs, is in the README. It is not signed off: its status and what stays open are in the
-README and ``runs/grade_1g15.rst``.
+runs, is in the table above. The grade is signed off beside the 1.06 GHz grade, and
+``runs/grade_1g15.rst`` records how it closed.

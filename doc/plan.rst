@@ -83,8 +83,8 @@ reports the measured latency as ``FIGURE hit_latency_cycles``.
 Stage C holds the longest logic. Each tracker page entry is compared over 40 bits with
 the page of every lane in stage C, and each QP entry over 24 bits. The results are ORed
 into the verdict in the same cycle. The fill key is compared with the tracker in the
-same way before a fill write. At ``TRACKER_DEPTH`` = 16 this is 80 page compares and 20
-QP compares each cycle.
+same way before a fill write. At ``TRACKER_DEPTH`` = 32, the depth of the build, this is
+160 page compares and 20 QP compares each cycle.
 
 Throughput and arbitration
 --------------------------
@@ -186,8 +186,9 @@ Transition tracker size
 -----------------------
 
 ``TRACKER_DEPTH`` is the number of pages that can be in transition at once and the main
-area lever of the block. It may be 8 to 32. We plan 16, and the value in the build
-follows trial synthesis. The QP side holds 4 entries at every depth. Each page entry
+area lever of the block. It may be 8 to 32. We planned 16, and the build uses 32, the
+depth that brought the first placement nearest 50,000 instances
+(``runs/tracker_depth.rst``). The QP side holds 4 entries at every depth. Each page entry
 adds a 40-bit register and five 40-bit compares, about 200 compare bits, so the tracker
 grows by an estimated 3,200 compare bits from 16 to 32 entries. ``TRACKER_STATUS``
 reports the count in six bits, which covers 32.
@@ -270,8 +271,9 @@ that a request arriving at a stopped lane is still captured at the next edge. It
 ps) before the lane registers, which leaves about 278 ps. The gate's setup, the OR of
 the sources and 115 to 140 um of wire from the lane's pins take most of that, and we
 estimate 65 to 100 ps of slack. The lane gates therefore stand at the north end of the
-cluster, and the trees below them are held to about 230 ps. The gating-check slack of
-every root gate is recorded in the run table after each clock tree build. The other
+cluster, and the trees below them are held to about 230 ps. The flow reports the
+gating-check slack of every root gate after each clock tree build, and ``make
+root-gates`` reports it on the routed layout with the sign-off run's parasitics. The other
 enables come from registers inside the block and have most of a cycle.
 
 At 870 ps the lane enables lose 73 ps, because ``req_valid`` keeps its 425 ps. The
@@ -354,7 +356,9 @@ for it. There are 16 chains: 15 balanced chains on ``clk`` (``scan_in[14:0]``) a
 on ``pclk`` (chain 15). Flops are swapped for scan flops at the floorplan stage, and the
 chains are stitched by location after global placement, because the placer has no scan
 commands. After the clock tree each chain is put in order of clock arrival, latest first,
-so that shift paths need few hold cells. Both clocks shift at 10 ns, and the scan ports have 5 ns each way in shift.
+so that shift paths need few hold cells. The head and the tail are both taken from the
+chain's earliest leaf, because both ends are port registers and count in the port
+register skew. Both clocks shift at 10 ns, and the scan ports have 5 ns each way in shift.
 
 ``test_mode`` high opens every clock gate through its test enable, hands reset control
 to the pins, keeps every macro chip enable low, grants no bank and holds ``req_ready``

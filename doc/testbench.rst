@@ -364,8 +364,9 @@ ports only and keeps the locked bench's clock and sampling scheme.
 
 A run takes about 2,500 cycles. ``make extra-bench`` (with ``GRADE=1g15`` for 870 ps)
 runs it outside the sign-off, and ``EXTRA_RTL_FILES`` points it at a changed copy of the
-RTL. On a copy with mutant 23 (bank 3's QP demand inverted) every seed from 1 to 40
-failed at both clocks, with errors such as::
+RTL. ``make extra-bench-mutant`` runs it on a copy with mutant 23 (bank 3's QP demand
+inverted) and fails unless every seed fails. With seeds 1 to 40 every seed failed on
+the copy at both clocks (``runs/qp_bank_bench.rst``), with errors such as::
 
     ERROR at 606.519 ns, cycle 643: lane 1 request 3 tag 0x10 ... qpn 0xadfec3 (QP bank 3 index 176) len 702 read: got deny/permission, expected retry/miss
 
@@ -398,8 +399,8 @@ Figures
 
 On the current RTL the bench measures 400 checks per 100 cycles, a hit latency of 5
 and 1,200 chip enables per 100 cycles under full load, 100 and 300 on one lane, and
-no chip enable in the idle window. The twelve runs together reach 99.2% of the RTL's
-lines and 98.7% of its branches.
+no chip enable in the idle window. In runs rel11c-106 and rel11c-1g15 the twelve runs
+together reach 99.2% of the RTL's lines and 98.7% of its branches.
 
 Known misses
 ------------
@@ -431,9 +432,12 @@ What the bench does not reach:
   treated as lost, not as accepted in reset.
 * The idle, one_lane and full_load runs need the macro models to count chip enables.
   If the counter does not move they fail rather than pass on nothing.
-* The mutant check catches 29 of 30 mutants over all modules and all 20 in control
-  logic in the 1.06 GHz grade (run rel11b-106), and 28 of 30 and 19 of 20 in the 1.15
-  GHz grade (run rel11b-1g15), which draws the same mutants. The invalidation run reads
+* The mutant check draws 30 mutants over all modules and, separately, 20 in control
+  logic, the same in both grades. In the whole runs rel11c-106 and rel11c-1g15 it
+  caught 30 of 30 and 20 of 20 in both grades, and in the release runs on the same
+  commit, which count the locked bench only, 29 of 30 and 19 of 20. Earlier, without
+  the QP bank bench, it caught 29 of 30 and 20 of 20 in rel11b-106, and 28 of 30 and
+  19 of 20 in rel11b-1g15. The invalidation run reads
   every purged word back over the debug port, since a purge writes the all-zero word. Three mutants needed sharper checks:
 
   - A QP purge in bank 1 that also purges the page set at its index. The stray page
@@ -463,8 +467,9 @@ What the bench does not reach:
   at 870 ps, where mutant 104 was again left unsettled. The whole run head-106 on
   c463491 caught 30 of 30 and 19 of 20, and the whole runs rel11c-1g15 and rel11c-106
   on 511729c caught 30 of 30 and 20 of 20 in both grades (``runs/release_1_1.rst``).
-  The locked bench alone catches 29 of 30 (96.7%) and all in control there, which is
-  the figure that binds at a release.
+  In those whole runs the locked bench alone caught 29 of 30 (96.7%) and all in
+  control. At a release the locked bench alone counts, and both release runs on
+  511729c gave 29 of 30 and 19 of 20, with mutant 104 unsettled.
 
   The mutant check's own proof settles mutants 4 and 104 as equivalent in some runs
   and not in others on the same RTL, and an unsettled one counts as a survivor. In

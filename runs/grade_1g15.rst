@@ -78,8 +78,8 @@ tree and after global route swaps the cells of the long cones to SLVT (2.33% to 
 the cells). Standard-cell leakage at SS rose from 0.39 to 0.71 mW, under the 1.0 mW that
 the plan allows. The worst path is still a lane's stage A load enable fed by the bank
 arbiter (``u_bank_arbiter.debug_read`` to ``g_lane[3].u_lane_in.a_request[96]``), with
-two hold cells (72 ps) at the shared D pin, as in the 1.06 GHz grade
-(``runs/worst_paths_1g15.rst``).
+two hold cells (72 ps) at the shared D pin, as in the 1.06 GHz grade at that time.
+``runs/worst_paths_1g15.rst`` now holds the paths of the released layout.
 
 Root gates
 ~~~~~~~~~~

@@ -6,8 +6,9 @@ and the scan chain heads of ``runs/log_priority.rst``. Both whole runs and both 
 runs were made one after the other in one fresh clone of 3f9d6c1, beside a copy of the
 locked limits, with an empty ``build/``. Commits after 3f9d6c1 change documents and run
 records, and 9d35e58 adds the QP bank bench, which the sign-off runs beside the locked
-bench for the coverage and mutant checks (not at a release). No design, constraint or
-flow file has changed since.
+bench for the coverage and mutant checks (not at a release). Later commits add the
+mutant proofs, ``make signoff-all`` and the leakage budget in the own power check. No
+RTL, constraint or layout script has changed since.
 
 The same sequence was made again on 511729c, which has the QP bank bench: runs
 rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
@@ -74,6 +75,47 @@ the check. The locked bench alone catches 29 of 30 (96.7%) and 100% in control, 
 figures that bind at a release. In both release runs, which count the locked bench
 only, the check left mutant 104 unsettled again and lists mutants 23 and 104 as
 survivors: 29 of 30 and 19 of 20, above the bars of 85% and 70%.
+
+Figures of rel11c from the reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the clone's ``build/`` and ``build/1g15/`` after the runs above. Sign-off's
+report (``signoff/full/report.json``), equal in both grades but for the DRC count::
+
+    rtl lines     99.165 % (at least 90), 1069 of 1078 covered
+    rtl branches  98.715 % (at least 90), 461 of 467 covered
+    rtl registers 9912 of 9917 registers' next states proved equal to the RTL
+    rtl random    0 differences from the RTL in 64 random runs of 20000 cycles
+    note          not a full proof: 5 of 30674 compare points rest on 20000 random cycles
+                  (u_registers.bus_rdata[0], u_registers.bus_rdata[1], u_registers.bus_rdata[2] and 2 more)
+    drc note      the deck ran on 62 of the die's 308 windows
+    drc note      78805 markers lie in 19 rules that stock blocks break too (1.15 GHz: 79787 in 20)
+    mutants all   30 of 30 caught (2 others proved equivalent), 96.7% by the locked bench alone
+    mutants ctrl  20 of 20 caught (1 others proved equivalent, 2 set aside), 100% by the locked bench alone
+
+``make root-gates``, mode func at SS with the sign-off parasitics (ps)::
+
+    1.06 GHz   root gate                      clock   enable  required   slack
+               g_lane_gate[0]                 100.4    882.1     945.0    62.8
+               u_datapath_gate                 70.9    839.1     939.7   100.7
+    1.15 GHz   g_lane_gate[2]                 136.8    850.7     912.5    61.8
+               u_datapath_gate                 68.9    804.4     872.3    67.9
+
+``make hold-report``::
+
+    class           1.06 GHz cells   1.15 GHz cells
+    scan_shift             727              662
+    macro_input            408              533
+    input_port            1948             1405
+    output_port              5                6
+    between_gates          129               68
+    same_gate               26               37
+    total                 3243             2711
+
+The own power check (``checks/power_ratios.txt``) gives the standard-cell leakage at SS
+in each bench run, 0.4157 to 0.4317 mW at 943 ps and 0.4220 to 0.4350 mW at 870 ps. The
+flow's final report gives 0.341 and 0.346 mW (the run table's column), because it takes
+the library's default state probabilities instead of the runs' activity.
 
 rel11b-106, the 1.06 GHz grade
 ------------------------------

@@ -264,7 +264,7 @@ given in its record.
    * - rel11b-1g15
      - 3f9d6c1, GRADE=1g15 (870 ps)
      - sign-off (whole, fresh clone), SIGNOFF PASS
-     - +23.6
+     - +24.4
      - 0
      - +10.2
      - 0
@@ -292,7 +292,7 @@ given in its record.
    * - rel11c-1g15
      - 511729c (QP bank bench), GRADE=1g15 (870 ps)
      - sign-off (whole, fresh clone), SIGNOFF PASS
-     - +23.6
+     - +24.4
      - 0
      - +10.2
      - 0

@@ -53,7 +53,7 @@ count equals runs rel11b-106 and rel11b-1g15 on 3f9d6c1.
 | Scan chains | 16 chains shift | 16 of 16 | 16 of 16 | own check | met, met |
 | Control outputs known after reset | none unknown | 0 of 2,892 samples | 0 of 2,892 samples | own check | met, met |
 | Bench runs on RTL and both netlists | every run passes | 16 of 16 bench, 24 of 24 gate-level | 16 of 16 bench, 24 of 24 gate-level | sign-off | met, met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (locked bench alone 29 of 30, 20 of 20) | 30 of 30, 20 of 20 (locked bench alone 29 of 30, 20 of 20) | sign-off | met, met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (release run, locked bench alone: 29 of 30, 19 of 20) | 30 of 30, 20 of 20 (release run, locked bench alone: 29 of 30, 19 of 20) | sign-off | met, met |
 | Coverage | 90% of lines and branches | 99.2%, 98.7% | 99.2%, 98.7% | sign-off | met, met |
 | Equivalence | RTL to both netlists | passed, 5 of 30,674 points by random cycles | passed, 5 of 30,674 points by random cycles | sign-off | met, met |
 | Clock-domain crossings | every crossing listed with its scheme | 84, all listed | 84, all listed | sign-off | met, met |
