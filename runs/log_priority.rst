@@ -192,8 +192,8 @@ Runs in the working checkout, with the flow built from the content of 3f9d6c1 an
      - +10.2 ps
 
 The 1.06 GHz grade's setup fell to +23.3 ps on a path from ``req_valid[2]`` into lane 2's
-request register, which carries three hold buffers (96 ps) from hold repair of the same
-port's minimum delay. The 1.15 GHz grade's worst setup path runs from
+request register, which carries four hold cells (139 ps) from hold repair of the same
+port's minimum delay (``runs/worst_paths.rst``). The 1.15 GHz grade's worst setup path runs from
 ``walk_fill_data[63]`` into the miss unit's held key. Neither was changed further. The whole runs of both grades on
 3f9d6c1 are in ``runs/release_1_1.rst``.
 
