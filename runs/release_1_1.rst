@@ -13,7 +13,61 @@ RTL, constraint or layout script has changed since.
 The same sequence was made again on 511729c, which has the QP bank bench: runs
 rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
 ``build/``. Both grades' routed DEFs are byte for byte those of rel11b, and every
-recorded figure is equal. The sections below give rel11c first, then rel11b.
+recorded figure is equal. The sections below give rel11d first, then rel11c and rel11b.
+
+rel11d on 40dad95, one command for both grades
+----------------------------------------------
+
+``make signoff-all`` in a fresh clone of 40dad95 with an empty ``build/``, 1 hour 43
+minutes (46 minutes for the 1.06 GHz grade, 57 for the 1.15 GHz grade, then the mutant
+proofs), exit status 0. It ran without ``--record``, so the record check compared both
+grades' figures with the committed ``runs/signoff.csv``, and passed. Both routed DEFs
+are byte for byte those of rel11c, and the own power check now also judges the
+standard-cell leakage against its 1.0 mW budget.
+
+rel11d-106::
+
+    PASS  bench        16 of 16 items passed, 358 s
+    PASS  coverage     3 of 3 items passed, 387 s
+    PASS  mutants      2 of 2 items passed, 859 s
+    PASS  clocks       24 of 24 items passed, 1769 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    CHECK slvt_share PASS 3.59% <=25%
+    CHECK utilisation PASS 54.23% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+    build/handoff/manifest.json: 12 files, commit 40dad95d7df3, sign-off: PASS
+
+rel11d-1g15::
+
+    PASS  bench        16 of 16 items passed, 383 s
+    PASS  coverage     3 of 3 items passed, 556 s
+    PASS  mutants      2 of 2 items passed, 851 s
+    PASS  clocks       24 of 24 items passed, 2163 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    CHECK slvt_share PASS 3.07% <=25%
+    CHECK utilisation PASS 54.32% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+    build/1g15/handoff/manifest.json: 12 files, commit 40dad95d7df3, sign-off: PASS
+
+Mutant proofs::
+
+    [build/parity_enable_prove] DONE (PASS, rc=0)
+    [build/held_kind_prove] DONE (PASS, rc=0)
+
+The mutant check caught 30 of 30 and 20 of 20 in both grades. Its own proof settled
+mutants 4 and 27 (all) and 104 (control) as equivalent in both grades this time. The leakage figure is the largest of the
+three bench runs (0.4317 mW on one lane at 943 ps, 0.4350 mW on one lane at 870 ps).
+No release run was made on 40dad95, because no design file changed after 511729c.
 
 rel11c on 511729c, with the QP bank bench
 -----------------------------------------

@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with the
 func constraints. Placement rows use ideal clocks and placement parasitics, so hold,
-overflow and DRC do not exist yet. Each run is rebuilt from its commit with the command
-given in its record.
+overflow and DRC do not exist yet. Leakage is the flow's figure at SS, without the bench
+runs' activity. Each run is rebuilt from its commit with the command given in its record.
 
 .. list-table::
    :header-rows: 1
@@ -316,4 +316,32 @@ given in its record.
      - 54.2% placed
      - 3.59%
      - 0.341
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - rel11d-106
+     - 40dad95
+     - sign-off (whole, fresh clone, make signoff-all), SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,806
+     - 54.2% placed
+     - 3.59%
+     - 0.341
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - rel11d-1g15
+     - 40dad95, GRADE=1g15 (870 ps)
+     - sign-off (whole, fresh clone, make signoff-all), SIGNOFF PASS
+     - +24.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,344
+     - 54.3% placed
+     - 3.07%
+     - 0.346
      - `release_1_1.rst <release_1_1.rst>`_
