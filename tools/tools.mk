@@ -47,6 +47,14 @@ $(SYNTH_NETLIST): $(STAMPS)/synth_inputs.sha
 $(SYNTH_STAMP): $(SYNTH_NETLIST) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_NETLIST)
 
+# CELLS BY UNIT
+# Standard cells of each unit, read from synthesis's cell usage report into a table for runs/.
+UNIT_CELLS_LABEL ?= $(GRADE_NAME) on $(shell git rev-parse --short HEAD)
+.PHONY: unit-cells
+unit-cells: $(SYNTH_STAMP)
+	$(PYTHON) tools/unit_cells.py --report $(SYNTH_DIR)/reports/cell_usage.txt --top $(SYNTH_TOP) \
+		--label "$(UNIT_CELLS_LABEL)" --out runs/unit_cells_table$(if $(GRADE),_$(GRADE)).rst
+
 # EQUIVALENCE
 # EQ_NETLIST names any netlist of the flow, for example build/flow/3_place.v. Netlists after scan insertion
 # are compared in functional mode, with the scan outputs removed from both sides.
