@@ -89,6 +89,12 @@ WORST_PATHS_LABEL ?= $(shell git rev-parse --short HEAD)
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/full --label "$(WORST_PATHS_LABEL)" --out runs/worst_paths_excerpt$(if $(GRADE),_$(GRADE)).rst
 
+# Static IR drop of both rails from the last whole sign-off run, with the bump feed points.
+.PHONY: ir-map
+ir-map:
+	$(PYTHON) scripts/ir_map.py --ir $(BUILD)/signoff/full/ir --sources $(FLOW_RESULTS)/power_sources.toml \
+		--def $(FLOW_RESULTS)/6_final.def --out runs/ir_map$(if $(GRADE),_$(GRADE)).png
+
 # HAND-OFF
 # The manifest is written again after the sign-off run, so that it names that run's verdict.
 HANDOFF := $(BUILD)/handoff

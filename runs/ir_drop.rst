@@ -53,3 +53,40 @@ new via stacks under the narrow M8 straps add about 20,700 markers in rules that
 blocks also break and the command does not judge. The drop rests on the macros'
 typical-only Liberty and the added macro powers, so it is an estimate. The whole run on
 the frozen design is in the run table.
+
+Drop map of the signed-off layouts
+----------------------------------
+
+``make ir-map`` draws the drop at every supply pin of the last whole sign-off run
+(``scripts/ir_map.py`` reads the command's ``ir/VDD.voltage.csv`` and ``VSS.voltage.csv``),
+VDD on the left and VSS on the right, on one colour scale from white (0 mV) to dark red
+(the worst pin of either rail). Blue marks the bump feed points on M9. Each macro has a
+single supply point in the command's model and is drawn as a 5 um square at it. The
+pictures below are from runs rel11d-106 and rel11d-1g15 on 40dad95.
+
+.. image:: ir_map.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - VDD worst
+     - VSS worst
+     - Where
+   * - 1.06 GHz
+     - 9.56 mV (1.52%)
+     - 7.53 mV (1.20%)
+     - QP macro of bank 0 (6.3, 23.3), page macro of bank 0 way 1 (57.3, 22.9)
+   * - 1.15 GHz
+     - 10.36 mV (1.64%)
+     - 8.17 mV (1.30%)
+     - the same macros
+
+The macros along the south edge draw most of the current. On the bump row over them the
+VDD feed points stand at x = 57 and 157 um, so the VDD macros furthest from them, at the
+west and east ends, drop most. The VSS feed points of that row stand at x = 7, 107 and
+207 um, and the worst VSS macro lies midway between the first two. The logic drops least
+under each feed point and most along the north edge, where the lane logic sits between
+the top bump row (y = 117 um) and the die edge. Both rails stay well inside the 2.4%
+limit, which answers the review's case of the north strip without pads (finding 13 in
+``doc/design_review.rst``).
