@@ -53,7 +53,8 @@ Checks
      - Limit
    * - ``power-ratios``
      - netlist, DEF, SS parasitics, the bench's idle, one_lane and full_load runs
-     - idle at most 15% and one lane at most 40% of full_load, standard cells only
+     - idle at most 15% and one lane at most 40% of full_load, standard cells only, and
+       standard-cell leakage at most 1.0 mW at SS in every run
    * - ``slvt-share``
      - DEF
      - SLVT at most 25% of instances
@@ -74,14 +75,15 @@ Power ratios
 ~~~~~~~~~~~~
 
 The testbench runs ``+test=idle``, ``+test=one_lane`` and ``+test=full_load`` on the netlist, with ``clk`` at
-the SDC's 943 ps, and dumps its waveforms. Each run prints its measured window: ``idle_start_ns`` and
+the grade's period from its SDC (943 or 870 ps), and dumps its waveforms. Each run prints its measured window: ``idle_start_ns`` and
 ``idle_end_ns`` for idle, ``load_start_ns`` and ``load_end_ns`` for the two load runs. We cut each waveform to
 its window and keep only the design's ports and the pins of its cells, then OpenROAD reads the DEF, the SS
 Liberty of every threshold (0.63 V, 100 C), the functional SDC and the parasitics, takes the activity with
 ``read_vcd`` and runs ``report_power``. Standard-cell power is the sum of the sequential, combinational and
 clock groups. The macro group is reported and left out.
 
-The check fails when a ratio is over its limit, and also when:
+The check fails when a ratio is over its limit or the largest standard-cell leakage of
+the three runs is over 1.0 mW (``CHECK_LEAKAGE_MAX_MW``), and also when:
 
 * a run of the bench fails, because a failing run does not give the intended activity
 * fewer than 90% of the pins take their activity from the waveform, which happens when the netlist and the DEF

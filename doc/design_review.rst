@@ -27,7 +27,8 @@ that covers it.
      - The check drain is a fixed wait (the last verdict without the lock leaves at
        edge N+1). Only the miss slots busy at N+1 are waited for.
      - ``+test=invalidation`` (lock under four streaming lanes, locked page retried
-       every cycle), ``make model``
+       every cycle, acknowledge within the 400 cycles of ``doc/interface.rst`` with
+       walks of 5 to 40 cycles), ``make model``
    * - 2
      - With a rotating pointer per bank, lanes 0 and 1 both need page bank 1 and QP
        bank 3. Each bank grants a different lane and neither ever proceeds.
@@ -103,7 +104,8 @@ that covers it.
      - Macros are clocked about 50 ps ahead of their bank request registers, and hold
        buffers are budgeted for the rest.
      - Clock tree run report of hold at the macro pins at FF, hold cells by class in
-       ``make hold-report`` (``runs/hold_repair.rst``)
+       ``make hold-report`` (``runs/hold_repair.rst``), hold cells of each routed run in
+       the run table (``runs/runs.rst``)
    * - 12
      - A tracker entry holding either a page or a QP must compare 64 bits with each
        lane, not 41.
@@ -111,13 +113,16 @@ that covers it.
      - Separate page entries (``TRACKER_DEPTH``) and 4 QP entries, compared over 40 and
        24 bits.
      - Entry widths in ``rtl/acu_tracker.sv``, cost per entry in
-       ``runs/tracker_depth.rst``
+       ``runs/tracker_depth.rst``, cells by unit after synthesis in
+       ``runs/unit_cells.rst``
    * - 13
      - Bump rows at y = 25, 75 and 125 on a 126 um die left the north 51 um without a
        pad.
      - minor
      - The bump grid is centred on the die, and a pad counts only where it lies on it.
-     - Sign-off ir with the locked bump map
+     - Sign-off ir with the bump feed points that the power grid stage writes
+       (``signoff/sohag_acu_common.toml``, shared by both grades), drop map of both
+       rails in ``runs/ir_drop.rst``
    * - 14
      - The lane gate enable had about 65 to 100 ps of slack, not the 150 to 200 ps
        first assumed.
@@ -125,7 +130,8 @@ that covers it.
      - Lane gates at the north end of the root cluster, trees below them held to
        about 230 ps.
      - Gating-check slack per root gate in the flow's report after every clock tree,
-       and ``make root-gates`` on the routed layout
+       ``make root-gates`` on the routed layout, and the least root-gate slack of each
+       routed run in the run table (``runs/runs.rst``)
    * - 15
      - Two requests that share a set evict each other for ever (QPs 0x001 and 0x401
        retried every 100 cycles offset by 50, or three pages in one two-way set).

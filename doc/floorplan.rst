@@ -334,28 +334,43 @@ Results at placement
 --------------------
 
 From ``make place`` at SS (0.63 V, 100 C) with the functional constraints, ideal clocks
-and placement parasitics. The macro figures rest on their single typical view and are
-estimates.
+and placement parasitics, in runs rel11d-106 and rel11d-1g15 on 40dad95
+(``build/flow/reports/place_summary.txt``). The macro figures rest on their single typical
+view and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.06 GHz
+     - 1.15 GHz
    * - Worst setup slack
-     - +30.7 ps
+     - -32.7 ps
+     - +26.6 ps
    * - Total negative slack
+     - -98.7 ps
      - 0
    * - Utilisation
-     - 54.1%
+     - 54.23%
+     - 54.32%
    * - Instances (with taps and macros)
-     - 40,943
+     - 49,789
+     - 49,953
    * - SLVT share of cells
-     - 5.6%
+     - 7.77%
+     - 8.71%
    * - Standard-cell leakage
-     - 0.23 mW
+     - 0.351 mW
+     - 0.372 mW
    * - Macro leakage
      - 1.55 mW
+     - 1.55 mW
+
+Synthesis maps each grade for its own clock, so the 1.06 GHz netlist starts slower. Its
+seven failing endpoints at placement are tracker compares into the lane checks, which
+the repair after the clock tree closes (+23.3 ps at sign-off). The SLVT share falls to
+3.59% and 3.07% in the repairs after the clock tree and at global route
+(``build/flow/reports/cts_repair.txt`` and ``global_route.txt``).
 
 No clock tree has been built, so hold and the latency of the root clock gates are not
 judged here.

@@ -24,7 +24,7 @@ Lane buses are flattened. Lane ``i`` of a bus of width ``W`` per lane occupies b
      - in
      - 1
      -
-     - core clock, 943 ps
+     - core clock, 943 ps (870 ps in the 1.15 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -396,7 +396,9 @@ edge N+1. The engine then purges the set (both ways of the page bank at the page
 index, or the QP entry at its index) by writing the all-zero word, as the
 initialisation pass does, and waits until every miss slot that was busy at
 edge N+1 has been freed. Only then does it set ``CMD_DONE``. A lock is acknowledged
-under any traffic, provided the walker answers every request.
+under any traffic, provided the walker answers every request, and the lanes cannot
+hold it back. With walks of up to 40 cycles, ``CMD_DONE`` must be set within 400 core
+cycles of the end of the ``CMD`` write, whatever the lanes send.
 
 The acknowledge comes at edge N+3 at the earliest. Unlock removes the tracker entry
 and sets ``CMD_DONE`` at once. Unlocking a key that is

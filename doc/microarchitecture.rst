@@ -237,7 +237,7 @@ Two fills could read one set before either writes it and then choose the same wa
 fill therefore starts only when no fill in flight uses the same set, and never on the
 bank that the last stage writes in the same cycle. A fill that cannot start waits in
 its slot and restarts from there, so ``walk_fill_ready`` never has to fall for it. Such
-a fill can reach its macro later than 6 cycles after it was taken.
+a fill can reach its macro later than 5 cycles after it was taken.
 
 Decisions
 ---------
@@ -258,7 +258,7 @@ The interface leaves these points open. We chose:
   lane's new one. Protection has its own pointer and goes to the first lane with a miss
   retry after the lane that held it last.
 * A fill that finds its slot already filled, or no waiting slot, is dropped.
-* A debug access to macro numbers 12 to 15 touches no macro and returns zero.
-* Command codes other than 1 to 4 end with ``CMD_DONE`` and no effect.
+* A debug access to macro numbers 12 to 15 and a command code other than 1 to 4 are
+  refused by the register file with ``apb_pslverr`` and never reach the core.
 * ``scan_out`` is driven low and ``scan_en`` and ``scan_in`` are not used before scan
   stitching.

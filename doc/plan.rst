@@ -165,7 +165,9 @@ The drain is a fixed wait for checks and a snapshot for misses:
 * The engine records which miss slots are busy at edge N+1 and waits until each of
   them has been freed. A fill whose key is locked is dropped and frees its slot.
 
-Only then is the lock acknowledged (``STATUS.CMD_DONE``), at edge N+2 at the earliest.
+Only then is the lock acknowledged (``STATUS.CMD_DONE``), at edge N+3 at the earliest.
+The models acknowledge at N+2. The RTL allocates a miss one edge after its verdict, so
+its snapshot is taken one edge later (``doc/microarchitecture.rst``).
 Firmware updates its tables and unlocks. The snapshot closes the race in which the
 walker reads the old table and the fill arrives after the unlock and installs a stale
 owner. The miss unit also compares the tracker again when it allocates a slot, because a
@@ -207,7 +209,9 @@ Clock     Period                                      Relation
 A 1.15 GHz grade of the block runs ``clk`` at 870 ps in func and mbist. It is built from
 the same RTL, floorplan, power grid and bump map, keeps the cycle behaviour and every port
 budget of the 1.06 GHz grade in picoseconds, and has its own mode files and sign-off
-configuration (``doc/constraints.rst``, Speed grades).
+configuration (``doc/constraints.rst``, Speed grades). A grade is routed only once its
+placed timing at SS, with scan, clock gates, OCV and uncertainty in, is within 5% of its
+period (43.5 ps at 870 ps).
 
 ======  ===========================  ==================================================
 Mode    ``test_mode``, ``scan_en``   What is timed
@@ -412,7 +416,8 @@ where (xc, yc) is the die's centre. A bump is VDD where i + j is even and VSS wh
 is odd, so each rail's nearest bumps are 71 um apart on the diagonal. A bump is taken as
 a 15 um square pad that feeds the M9 straps under the part of it that lies on the die.
 On the first estimate of the outline this is five columns by three rows, 7 VDD and 8
-VSS. The bump map joins the locked limits with the outline.
+VSS. The power grid stage writes the feed points under these pads into the sign-off
+configuration that both grades share (``signoff/sohag_acu_common.toml``).
 
 Power
 -----
@@ -469,7 +474,9 @@ One lane                 at most 40% of        one lane tree and the shared tree
 =======================  ====================  ============================================
 
 The peak load for IR is an estimated 40 mW (31.2 mW of macros and 7 to 9 mW of standard
-cells), about 63 mA at 0.63 V, or about 9 mA for each of the 7 VDD bumps.
+cells), about 63 mA at 0.63 V, or about 9 mA for each of the 7 VDD bumps. Sign-off later
+counted 84.4 mW at full load (run rel11d-106), 67.6 mW of it in the macros, and the drop
+was still 1.52%.
 
 To hold leakage inside its budget, LVT is the base library, and the registers, the log,
 MBIST and the APB logic use RVT. Cells with slack are swapped to RVT after routing, and

@@ -216,21 +216,7 @@ core reset synchroniser so that it has no glitch.
 Verification
 ------------
 
-These blocks were unit tested outside the repository, in the four-state simulator and
-in Verilator:
-
-* the macro models (a write replaces the word, read data is the old word, unknown with
-  the chip enable low, and no access in test mode);
-* the bridge and register file with an APB master on ``pclk`` and the core clock at
-  943 ps with a drifting phase, including 40 APB resets and 30 core resets in random
-  phases of a transfer, 60 random resets of either or both domains, a first access right
-  after each reset, and the exit from test mode with a forced request in the bridge;
-* the violation log against a reference model over 20,000 cycles of random denies,
-  pops and clears;
-* March C- against the corrected models (all pass), and against stuck-at-1 and
-  stuck-at-0 bits in two page macros and one QP macro (only that macro fails).
-
-The top-level testbench covers the same behaviour at the ports. Its mbist run plants a
+The top-level testbench covers these blocks at the ports. Its mbist run plants a
 stuck-at-0 and a stuck-at-1 cell in each of the twelve macros and an address fault in
 one macro of each size, on the RTL and on both netlists (``doc/testbench.rst``, MBIST
 fault cases).

@@ -36,8 +36,8 @@ Diagnosis and fixes:
   their schemes. A run of structure and crossings alone on the same layout then passed
   (9 of 9 crossing items).
 * ir: the macros draw most of the current and sit along the south edge, where the bump
-  row alternates rails every 50 um. The power grid over the macro row is being
-  reworked; see the run table for the result.
+  row alternates rails every 50 um. The power grid over the macro row was reworked
+  after this run (``runs/ir_drop.rst``).
 * record: the next whole run is made with ``--record``.
 
 Figures of full1, from its report and the flow's final report:

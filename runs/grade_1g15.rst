@@ -45,8 +45,8 @@ without a change:
      - 51,341
      - 53,966
 
-Placed timing was within 5% of 870 ps (43.5 ps) on the positive side before routing, as
-the plan asks. The sign-off run then gave::
+Placed timing was within 5% of 870 ps (43.5 ps) on the positive side before routing,
+which is our gate for routing a grade (``doc/plan.rst``). The sign-off run then gave::
 
     PASS  slack        60 of 60 items passed, 340 s
     PASS  clocks       24 of 24 items passed, 1546 s
@@ -75,8 +75,9 @@ Where the 73 ps went
 The 1.06 GHz netlist was mapped for 943 ps, so most of its paths had slack that 870 ps
 takes away. Mapped for 870 ps, the netlist is 555 cells larger, and the repair after the
 tree and after global route swaps the cells of the long cones to SLVT (2.33% to 10.87% of
-the cells). Standard-cell leakage at SS rose from 0.39 to 0.71 mW, under the 1.0 mW that
-the plan allows. The worst path is still a lane's stage A load enable fed by the bank
+the cells). Standard-cell leakage at SS with the bench runs' activity rose from 0.39 to
+0.71 mW, under the 1.0 mW that the plan allows. The flow's report, which takes the
+library's default state probabilities, gives 0.307 and 0.535 mW (the run table's figures). The worst path is still a lane's stage A load enable fed by the bank
 arbiter (``u_bank_arbiter.debug_read`` to ``g_lane[3].u_lane_in.a_request[96]``), with
 two hold cells (72 ps) at the shared D pin, as in the 1.06 GHz grade at that time.
 ``runs/worst_paths_1g15.rst`` now holds the paths of the released layout.

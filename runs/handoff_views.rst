@@ -15,7 +15,7 @@ six constraint sessions 2 minutes, and ``make handoff-check`` 4.5 minutes.
 Constraints
 -----------
 
-The committed SDCs source each other and the sign-off helper, so they are not handed off. We
+The committed SDCs source each other and the sign-off command's SDC procedures, so they are not handed off. We
 read each mode's SDC on the routed netlist and SPEF with the tree built, and write it out again
 with every port delay as a number. A port delay counts from the clock arrival at a reference
 pin, the register nearest the mean arrival, and the committed constraints choose that register

@@ -137,8 +137,8 @@ Decision at the time (5408b64)
 Read with the first cause, a fix seemed to belong in the tree, either a limit on the latency that the tree builder adds to
 the bank request registers or a scripted step after the tree that takes the balancing
 buffers off their branches and repairs setup from the miss unit afterwards. Each needs
-its own whole runs of both grades and a release run, and those did not fit in the time
-left, so the log change was reverted (5408b64). The build inputs of 5408b64 are those
+its own whole runs of both grades and a release run, so the log change was reverted
+first (5408b64) and release 1.1 recorded without it. The build inputs of 5408b64 are those
 of 0c8d4ff again. The conflicts run stays listed for the 1.15 GHz grade in
 ``tb/pending``, and the attempt stays recorded here.
 

@@ -30,7 +30,8 @@ the unit clock gates (one-lane power), and the handshake outputs closed in test 
        i + j is even (i and j counted from the centre), VSS where odd
    * - Feed points
      - 408 on VDD and 456 on VSS, on the M9 straps under the part of each 15 um pad
-       that lies on the die, in ``signoff/sohag_acu.toml`` [power]
+       that lies on the die, then in ``signoff/sohag_acu.toml`` [power] and since the
+       second grade in ``signoff/sohag_acu_common.toml``
 
 The outline is held by ``FLOOR_CORE_WIDTH`` and ``FLOOR_CORE_HEIGHT`` in
 ``flow/config.mk``. Coverage (lines 99.2%, branches 98.7%) and mutants run in CI from

@@ -3,7 +3,11 @@ Runs
 
 One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with the
 func constraints. Placement rows use ideal clocks and placement parasitics, so hold,
-overflow and DRC do not exist yet. Leakage is the flow's figure at SS, without the bench
+hold cells, root gates, overflow and DRC do not exist yet. Hold cells are those of
+``make hold-report`` on the final layout (the flow's count for full1). The root-gate
+column gives the least enable slack of the root clock gates at SS, from the flow's
+gating check after the tree for full1 and from ``make root-gates`` with the sign-off
+run's parasitics after that. Leakage is the flow's figure at SS, without the bench
 runs' activity. Each run is rebuilt from its commit with the command given in its record.
 
 .. list-table::
@@ -15,6 +19,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Hold cells
+     - Least root-gate slack (ps)
      - Overflow
      - DRC
      - Die (um)
@@ -28,6 +34,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - placement
      - +36.5
      - 0
+     - n/a
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -45,6 +53,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
      - 214.3 x 133.9
      - 48,886
      - 54.1%
@@ -56,6 +66,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - placement
      - +44.9
      - 0
+     - n/a
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -73,6 +85,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
      - 213.9 x 133.7
      - 48,600
      - 54.1%
@@ -85,6 +99,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +34.2
      - 0
      - +9.3
+     - 4,443
+     - 72 (datapath)
      - 0
      - 0
      - 213.9 x 133.7
@@ -99,6 +115,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +36.6
      - 0
      - +14.5
+     - not recorded
+     - not recorded
      - 0
      - 0
      - 214.1 x 133.9
@@ -113,6 +131,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +28.1
      - 0
      - +8.8
+     - not recorded
+     - not recorded
      - 0
      - 0
      - 214.1 x 133.9
@@ -127,6 +147,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +34.6
      - 0
      - +9.7
+     - 4,958
+     - not recorded
      - 0
      - 0
      - 214.1 x 133.9
@@ -141,6 +163,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +50.4
      - 0
      - +11.7
+     - 2,143
+     - not recorded
      - 0
      - 0
      - 214.1 x 133.9
@@ -155,6 +179,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +50.4
      - 0
      - +11.7
+     - 2,143
+     - 84.4 (datapath)
      - 0
      - 0
      - 214.1 x 133.9
@@ -169,6 +195,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +42.0
      - 0
      - +10.4
+     - 3,380
+     - 76.7 (lane 0)
      - 0
      - 0
      - 214.1 x 133.9
@@ -183,6 +211,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +39.6
      - 0
      - +11.5
+     - not recorded
+     - not recorded
      - 0
      - 0
      - 214.1 x 133.9
@@ -197,6 +227,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +42.0
      - 0
      - +10.4
+     - 3,380
+     - not recorded
      - 0
      - 0
      - 214.1 x 133.9
@@ -211,6 +243,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +50.4
      - 0
      - +11.7
+     - 2,143
+     - not recorded
      - 0
      - 0
      - 214.1 x 133.9
@@ -225,6 +259,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +23.3
      - 0
      - +10.9
+     - not recorded
+     - not recorded
      - not judged
      - not judged
      - 214.1 x 133.9
@@ -239,6 +275,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +24.4
      - 0
      - +10.2
+     - not recorded
+     - not recorded
      - not judged
      - not judged
      - 214.1 x 133.9
@@ -253,6 +291,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +23.3
      - 0
      - +10.9
+     - 3,243
+     - 62.8 (lane 0)
      - 0
      - 0
      - 214.1 x 133.9
@@ -267,6 +307,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +24.4
      - 0
      - +10.2
+     - 2,711
+     - 61.8 (lane 2)
      - 0
      - 0
      - 214.1 x 133.9
@@ -281,6 +323,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +23.3
      - 0
      - +10.9
+     - 3,243
+     - 62.8 (lane 0)
      - 0
      - 0
      - 214.1 x 133.9
@@ -295,6 +339,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +24.4
      - 0
      - +10.2
+     - 2,711
+     - 61.8 (lane 2)
      - 0
      - 0
      - 214.1 x 133.9
@@ -309,6 +355,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +23.3
      - 0
      - +10.9
+     - 3,243
+     - 62.8 (lane 0)
      - 0
      - 0
      - 214.1 x 133.9
@@ -323,6 +371,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +23.3
      - 0
      - +10.9
+     - 3,243
+     - 62.8 (lane 0)
      - 0
      - 0
      - 214.1 x 133.9
@@ -337,6 +387,8 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - +24.4
      - 0
      - +10.2
+     - 2,711
+     - 61.8 (lane 2)
      - 0
      - 0
      - 214.1 x 133.9

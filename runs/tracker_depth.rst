@@ -9,7 +9,8 @@ instances. Each run is rebuilt with::
         FLOW_NETLIST=build/td<depth>/synth/sohag_acu.v FLOW_RESULTS=build/td<depth>/flow
 
 At 16 entries the placed design held 41,978 instances, so we took the largest accepted
-depth, 32. Each entry costs about 400 cells (40 key flops and four 40-bit lane compares).
+depth, 32. Each entry costs about 400 cells (40 key flops, four 40-bit lane compares and the fill
+compare).
 
 At 32 entries the fill path failed. The worst paths ran from the tracker keys through
 the fill key compare, its OR over 32 entries, the fill write enable and the bank write

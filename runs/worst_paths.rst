@@ -46,8 +46,9 @@ sign-off run named in ``worst_paths_excerpt.rst`` (``make worst-paths``, which r
      - A minimum input delay from the chip.
 
 Nothing in the worst paths comes from the tracker merge, the return crossbar, a macro's
-clock-to-output or a clock gate's enable. The crossbar and the tracker compare were
-registered before the RTL freeze, and the macros are clocked ahead of their bank
-registers.
+clock-to-output or a clock gate's enable. The tracker compare on the fill path was
+moved a stage ahead of the write before the RTL freeze (``runs/tracker_depth.rst``), the
+lane compares and their merge stay in one cycle as the specification requires, and the
+macros are clocked ahead of their bank registers.
 
 .. include:: worst_paths_excerpt.rst
