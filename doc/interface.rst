@@ -539,7 +539,32 @@ Register rules:
   write stores the word as given, with no parity computed, so that parity errors can
   be planted.
 * ``apb_irq`` is high while ``(LOG_IRQ_EN and LOG_NOT_EMPTY) or (CMD_IRQ_EN and
-  CMD_DONE) or (MBIST_IRQ_EN and MBIST_DONE)``, a few ``pclk`` cycles after the cause.
+  CMD_DONE) or (MBIST_IRQ_EN and MBIST_DONE)``. It follows its cause by one core cycle
+  and then three ``pclk`` edges.
+* Reads of the write-only registers (``CMD``, ``MBIST_CTRL``, ``LOG_POP``,
+  ``DEBUG_CTRL``) return 0 without an error.
+* A ``CMD`` write refused by the register rules (``INIT_DONE`` low, ``MBIST_BUSY`` or
+  ``CMD_BUSY`` high) does not set ``CMD_REFUSED``. Only a refusal by the invalidation
+  engine (tracker full, key already locked) sets it.
+* ``STATUS.CMD_BUSY`` is set by an accepted ``CMD`` write and stays set until the engine
+  reports done or refused, so a poll can never see 0 before the engine has started.
+* For ``LOCK_QP`` and ``UNLOCK_QP`` the key passed to the engine is ``CMD_KEY_LO[23:0]``
+  with all higher bits zero.
+* ``CMD_DONE`` and ``CMD_REFUSED`` are not cleared by a new command. Firmware should
+  clear both before it writes ``CMD``.
+* A ``MBIST_CTRL`` write with ``START`` at 0 has no effect and no error, unless it is
+  refused by the rule on ``INIT_DONE`` and ``MBIST_BUSY``.
+* A debug write leaves ``DEBUG_RDATA`` unchanged. For a QP macro ``DEBUG_RDATA_HI``
+  reads the upper half that the core returns, which is zero.
+* When a status event and a write that clears its flag meet in one cycle, the flag stays
+  set.
+* A write that clears a counter keeps the events of its own cycle, so the counter then
+  holds 0 to 4. No event is lost across a clear.
+* ``MBIST_RESULT`` is cleared when a run starts, so ``MBIST_FAIL`` shows the run in
+  progress.
+* ``BRIDGE_STATUS.CORE_RESET_SEEN`` resets to 0 with ``presetn``. A write with bit 0
+  set clears it, and it is set again in every cycle in which the bridge sees the core
+  in reset.
 
 Violation log
 ~~~~~~~~~~~~~
@@ -551,6 +576,13 @@ malformed request repeats with its faulty requester, while the other reasons are
 access-control events that firmware audits. A deny that is not logged (another lane won
 the cycle, or the log is full) counts in ``LOG_DROP_COUNT``, and a full log also sets
 ``LOG_OVERFLOW``. Two access-control denies in one cycle still drop one of them.
+
+* Among the denies of the class taken, the lane logged is the first at or after the
+  rotation pointer, and the pointer then moves to the lane after it. The pointer does
+  not move in a cycle in which nothing is logged.
+* A full log drops every deny of a cycle, even when ``LOG_POP`` frees an entry in that
+  same cycle.
+* ``LOG_WORD0`` to ``LOG_WORD4`` read 0 while the log is empty.
 
 .. list-table::
    :header-rows: 1

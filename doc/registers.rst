@@ -58,44 +58,9 @@ captures a known value during scan.
 Register-side rules
 -------------------
 
-The rules of ``doc/interface.rst`` are implemented as written. These choices fill the
-places where it is silent:
-
-* Reads of the write-only registers (``CMD``, ``MBIST_CTRL``, ``LOG_POP``,
-  ``DEBUG_CTRL``) return 0 without an error.
-* A ``CMD`` write with an op outside 1 to 4 ends with ``apb_pslverr`` and no effect.
-* A ``CMD`` write refused by the register rules (``INIT_DONE`` low, ``MBIST_BUSY`` or
-  ``CMD_BUSY`` high) does not set ``CMD_REFUSED``. Only a refusal by the invalidation
-  engine (tracker full, key already locked) sets it.
-* ``STATUS.CMD_BUSY`` is set by an accepted ``CMD`` write and stays set until the engine
-  reports done or refused, so a poll can never see 0 before the engine has started.
-* For ``LOCK_QP`` and ``UNLOCK_QP`` the key passed to the engine is ``CMD_KEY_LO[23:0]``
-  with all higher bits zero.
-* ``CMD_DONE`` and ``CMD_REFUSED`` are not cleared by a new command. Firmware should
-  clear both before it writes ``CMD``.
-* A ``DEBUG_CTRL`` write naming macro 12 to 15 ends with ``apb_pslverr`` and no effect.
-  A ``MBIST_CTRL`` write with ``START`` at 0 has no effect and no error, unless it is
-  refused by the rule on ``INIT_DONE`` and ``MBIST_BUSY``.
-* A debug write leaves ``DEBUG_RDATA`` unchanged. For a QP macro ``DEBUG_RDATA_HI``
-  reads the upper half that the core returns, which is zero.
-* When a status event and a write that clears its flag meet in one cycle, the flag stays
-  set.
-* A write that clears a counter keeps the events of its own cycle, so the counter then
-  holds 0 to 4. No event is lost across a clear.
-* ``MBIST_RESULT`` is cleared when a run starts, so ``MBIST_FAIL`` shows the run in
-  progress.
-* ``LOG_WORD0`` to ``LOG_WORD4`` read 0 while the log is empty.
-* In the log, the lane that gets the cycle is the first lane with a deny at or after
-  the rotation pointer, and the pointer then moves to the lane after it. The pointer
-  does not move in a cycle in which nothing is logged.
-* A full log drops every deny of a cycle, even when ``LOG_POP`` frees an entry in that
-  same cycle.
-* ``BRIDGE_STATUS.CORE_RESET_SEEN`` resets to 0 with ``presetn``. A write with bit 0
-  set clears it, and it is set again in every cycle in which the bridge sees the core
-  in reset.
-
-``apb_irq`` follows ``core_irq`` by three ``pclk`` edges, and ``core_irq`` follows its
-cause by one core cycle.
+The register rules, including the outcome of a write and an event that meet in one
+cycle, are given in ``doc/interface.rst`` (Registers). ``core_irq`` follows its cause
+by one core cycle, and the bridge passes it to ``apb_irq`` three ``pclk`` edges later.
 
 MBIST and initialisation
 ------------------------
