@@ -34,6 +34,7 @@ include formal/murphi/model.mk
 include formal/mutants/mutants.mk
 include checks/checks.mk
 include tests/extra/extra.mk
+include tests/probes/flow_checks.mk
 
 # CI
 # The README's test command. Each step stops the run on failure.
