@@ -9,7 +9,8 @@ connect, time and power it. The behaviour at the ports and the registers is spec
 Ports and budgets
 -----------------
 
-Each budget is the part of the 943 ps cycle that the logic outside the block may use,
+Each budget is the part of the 943 ps cycle (870 ps in the 1.15 GHz grade, which keeps
+the same budgets) that the logic outside the block may use,
 given as an input or output delay on ``clk``. The block uses the rest, less 28 ps of
 uncertainty. Lane buses are flattened, lane ``i`` in bits ``[W*i+W-1 : W*i]``.
 Every port also has a minimum delay of 0 from the same reference, so the chip may change
