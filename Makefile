@@ -46,6 +46,7 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) mutant-proofs
 	$(MAKE) extra-bench-mutant
+	$(MAKE) extra-bench-reset-mutant
 	$(MAKE) ci-grade GRADE=1g15
 
 ci-function:

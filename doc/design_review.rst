@@ -59,7 +59,8 @@ that covers it.
      - Lanes answer retry until firmware sets ``CTRL.ENABLE``. ``RESET_FLAG`` and
        ``CORE_RESET_SEEN`` tell firmware to lock again. The walker shares ``rst_n``,
        and a fill that matches no busy slot is dropped.
-     - ``+test=resets``
+     - ``+test=resets``, and the reset bench (core reset during a lock, relock, then
+       correct verdicts)
    * - 6
      - ``test_mode`` rose with a purge write in the bank registers, so the write was
        lost but counted done. Its fall reset nothing, and shifted lane flops could

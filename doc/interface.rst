@@ -640,8 +640,11 @@ Both resets are asserted asynchronously at the pin and applied synchronously ins
 Core reset (``rst_n`` alone):
 
 * ``req_ready`` falls in the cycle before the core logic enters reset, so no request is
-  accepted by logic that is in reset. Accepted requests whose verdict has not left are
-  lost. The DMA engines must share ``rst_n`` or drop their outstanding requests on it.
+  accepted by logic that is in reset. It is low from the second ``clk`` edge after
+  ``rst_n`` falls, and ``verdict_valid``, ``walk_req_valid`` and ``walk_fill_ready`` from
+  the third. A request accepted at the first edge is lost, as are accepted requests
+  whose verdict has not left. The DMA engines must share ``rst_n`` or drop their
+  outstanding requests on it.
 * The walker must share ``rst_n``. While the core is in reset ``walk_req_valid`` and
   ``walk_fill_ready`` are low.
 * Tracker, miss slots, counters, log and CTRL are cleared and ``STATUS.RESET_FLAG`` is

@@ -372,6 +372,60 @@ the copy at both clocks (``runs/qp_bank_bench.rst``), with errors such as::
 
 The same seeds pass on the RTL at 943 and 870 ps. It does not catch mutants 4 and 104.
 
+Reset bench
+-----------
+
+The locked bench's resets run alone or together from random traffic, but it never
+resets the core while a page is in transition, and it sweeps a core reset over a
+register transfer in steps of two core cycles. A third bench of the same top covers
+both (``tests/extra/sohag_acu_reset_tb.sv``, entry ``[[extra_bench]]`` in
+``signoff/sohag_acu_common.toml``, seeds 1 and 2, at the grade's clock). Every reset has
+the minimum length of ``doc/interface.rst``, and the walker and the APB master share
+the reset of their side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What it checks
+   * - Core reset in a transition (finding 5)
+     - Page P, owned by TD A, is cached and allowed, then locked under traffic on all
+       four lanes. The core reset comes during the lock's drain, after the
+       acknowledge, and after the walker's table already names TD B. No fill asked
+       for before the reset is delivered after it. The first verdict on each lane is
+       retry with cause 1 until ``ENABLE``, ``CORE_IN_RESET`` and ``CORE_RESET_SEEN``
+       and ``RESET_FLAG`` read as specified, ``ENABLE`` is refused until the flag is
+       cleared, and firmware then locks P again (acknowledged within 400 cycles),
+       finishes the change, unlocks and enables. TD A is then denied and TD B allowed,
+       an allow for TD A on P after the reset is an error for the rest of the run, and
+       the counters equal the bench's counts since the reset.
+   * - Core reset swept over a transfer
+     - ``rst_n`` alone, stepped one core cycle at a time from about 55 cycles before a
+       ``CMD_KEY_LO`` write and a read to about 100 after them (150 to 163 steps), with
+       lane traffic. A cut write took effect or did not, a read without
+       ``apb_pslverr`` returns the old value or 0, a transfer that ended before the
+       reset ends normally, one started in reset ends with ``apb_pslverr`` and no
+       effect, one started in the first cycle after it either completes or is refused.
+       ``BRIDGE_STATUS`` never returns ``apb_pslverr``. At every reset ``req_ready`` is
+       low from the second edge and the other outputs from the third, and all stay low
+       for the initialisation pass.
+   * - Both resets swept over a transfer
+     - The same sweeps with ``presetn`` as well, each step from a random state of
+       registers, locks and traffic. CTRL, ``CMD_KEY_HI``, ``DEBUG_WDATA_LO`` and
+       ``TRACKER_STATUS`` read 0 afterwards and ``apb_irq`` is low.
+
+A seed runs about 750,000 cycles (880,000 at 870 ps), 606 core and 302 APB resets, in
+about 12 s. ``make extra-bench-reset`` runs it outside the sign-off, and ``make
+extra-bench-reset-mutant`` runs it on a copy of the register file whose core reset
+leaves ``CTRL.ENABLE`` set, and fails unless every seed fails. Both seeds fail on that
+copy at cycle 1,755::
+
+    ERROR at 1655.135 ns, cycle 1755: lane 1 ... write: first verdict after the core reset is retry/miss, expected retry/locked
+
+``CORE_RESET_SEEN`` is not checked after both resets together, because its value then
+depends on which synchroniser releases first.
+
 Figures
 -------
 
@@ -427,9 +481,8 @@ What the bench does not reach:
   denies are checked for code and cause only.
 * The lock edge is inferred from the first retry with cause 1, so the sweeps cover
   the named events only as far as that calibration and the ``pclk`` phase allow.
-* The reset checks start 5 edges after the reset pin falls, because the synchroniser
-  delay is not part of the specification. A request accepted in those edges is
-  treated as lost, not as accepted in reset.
+* The locked bench's reset checks start 5 edges after the reset pin falls. The reset
+  bench checks the edges that ``doc/interface.rst`` now gives.
 * The idle, one_lane and full_load runs need the macro models to count chip enables.
   If the counter does not move they fail rather than pass on nothing.
 * The mutant check draws 30 mutants over all modules and, separately, 20 in control

@@ -944,3 +944,9 @@ reason = "registers are words, so the APB byte address bits are ignored, and bit
 top = "sohag_acu_qp_bank_tb"
 files = ["tests/extra/sohag_acu_qp_bank_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Core reset in the middle of a page transition, and resets swept over register transfers one core cycle at a time
+[[extra_bench]]
+top = "sohag_acu_reset_tb"
+files = ["tests/extra/sohag_acu_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -48,3 +48,39 @@ extra-bench-mutant: $(EXTRA_MUTANT)
 		else echo "seed $$seed: mutant 23 caught"; fi; \
 	done; \
 	exit $$status
+
+# RESET BENCH
+# Core and APB resets swept over register transfers one core cycle at a time, and a core reset in the
+# middle of a page transition, on the RTL at the grade's clock.
+.PHONY: extra-bench-reset
+extra-bench-reset:
+	$(MAKE) --no-print-directory extra-bench EXTRA_BENCH_TOP=sohag_acu_reset_tb EXTRA_BENCH=$(BUILD)/extra_reset
+
+# RESET BENCH ON A MUTANT
+# A core reset that leaves CTRL.ENABLE set, so that the lanes answer before firmware has locked again. The
+# target fails unless the reset bench fails on every seed.
+RESET_MUTANT_DIR := $(BUILD)/extra_reset_mutant
+RESET_MUTANT := $(RESET_MUTANT_DIR)/acu_registers.sv
+RESET_MUTANT_FROM := ctrl <= 4'd0;
+RESET_MUTANT_TO := ctrl <= {3'd0, ctrl[0]};
+
+$(RESET_MUTANT): rtl/acu_registers.sv tests/extra/extra.mk
+	@mkdir -p $(@D)
+	grep -c -F "$(RESET_MUTANT_FROM)" $< | grep -qx 1
+	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
+		open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))' \
+		$< $@ "$(RESET_MUTANT_FROM)" "$(RESET_MUTANT_TO)"
+	grep -c -F "$(RESET_MUTANT_TO)" $@ | grep -qx 1
+
+.PHONY: extra-bench-reset-mutant
+extra-bench-reset-mutant: $(RESET_MUTANT)
+	-$(MAKE) --no-print-directory extra-bench EXTRA_BENCH_TOP=sohag_acu_reset_tb EXTRA_BENCH=$(RESET_MUTANT_DIR) \
+		EXTRA_RTL_FILES="$(patsubst rtl/acu_registers.sv,$(RESET_MUTANT),$(RTL_FILES))"
+	status=0; \
+	for seed in $(EXTRA_BENCH_SEEDS); do \
+		log=$(RESET_MUTANT_DIR)/seed$$seed.log; \
+		if [ ! -s $$log ] || ! grep -q '^run reset seed' $$log; then echo "seed $$seed: no run"; status=1; \
+		elif tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "seed $$seed: the mutant passed the reset bench"; status=1; \
+		else echo "seed $$seed: the mutant was caught"; fi; \
+	done; \
+	exit $$status

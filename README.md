@@ -132,7 +132,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs and the QP bank bench on mutant 23; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
+| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs, the QP bank bench on mutant 23 and the reset bench on its mutant; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
 | `make synth` | synthesis of the RTL at SS |
 | `make place` | floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make hold-report` | hold cells of the final layout by endpoint class |
@@ -140,10 +140,15 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make log-probe` | the conflicts run on the RTL with a monitor on the violation log |
 | `make extra-bench` | the QP bank bench on the RTL at the grade's clock, seeds 1 and 2 (`EXTRA_BENCH_SEEDS` for others, `EXTRA_RTL_FILES` for a changed copy) |
 | `make extra-bench-mutant` | the QP bank bench on a copy with mutant 23, which fails unless every seed fails ([runs/qp_bank_bench.rst](runs/qp_bank_bench.rst)) |
+| `make extra-bench-reset` | the reset bench on the RTL at the grade's clock: a core reset during a page transition, and resets swept over register transfers one core cycle at a time |
+| `make extra-bench-reset-mutant` | the reset bench on a copy whose core reset leaves `CTRL.ENABLE` set, which fails unless every seed fails |
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views (`make handoff-check`) |
 | `make signoff-all` | every result from the committed files: `make signoff` for the 1.06 GHz grade, then for the 1.15 GHz grade, then `make mutant-proofs`; each part runs even if an earlier one fails |
+| `make ir-map` | a picture of the static IR drop of both rails from the last whole run into `runs/` |
+| `make unit-cells` | standard cells by unit after synthesis into `runs/unit_cells_table.rst` |
+| `make flow-check-probes` | each check of the layout flow run on a copy with one fault, which it must stop on ([runs/flow_checks.rst](runs/flow_checks.rst)) |
 | `make worst-paths` | excerpts of the worst paths of the last whole run into `runs/` |
 | `make mutant-proofs` | the proofs that mutants 4 and 104 change no output, and a control copy that the second proof must fail |
 | `python3 -m pytest tests` | reference model and check-script tests |
