@@ -486,73 +486,39 @@ What the bench does not reach:
 * The idle, one_lane and full_load runs need the macro models to count chip enables.
   If the counter does not move they fail rather than pass on nothing.
 * The mutant check draws 30 mutants over all modules and, separately, 20 in control
-  logic, the same in both grades. In the whole runs rel11c-106 and rel11c-1g15 it
-  caught 30 of 30 and 20 of 20 in both grades, and in the release runs on the same
-  commit, which count the locked bench only, 29 of 30 and 19 of 20. Earlier, without
-  the QP bank bench, it caught 29 of 30 and 20 of 20 in rel11b-106, and 28 of 30 and
-  19 of 20 in rel11b-1g15. The invalidation run reads
-  every purged word back over the debug port, since a purge writes the all-zero word. Three mutants needed sharper checks:
+  logic, the same in both grades. Mutant 23 survives the locked bench alone and is
+  caught by the QP bank bench, which counts in whole runs but not at a release. The
+  check's own proof settles mutants 4 and 104 as equivalent in some runs and not in
+  others on the same RTL, and an unsettled one counts as a survivor. The counts of each
+  run and the checks that mutants made sharper are in ``runs/mutants.rst``.
 
-  - A QP purge in bank 1 that also purges the page set at its index. The stray page
-    write uses the page bank's address and write data registers as they stand, because
-    they load only when maintenance claims the page bank, and the mutant claims only
-    the QP bank. With one page cached at that index, the registers still held that
-    page's own fill, and the write put back what the set already held. The invalidation
-    run now caches two pages in the set, the second one last. A replay of the second
-    fill then clears the first page, which the debug read and the hit both catch.
-  - A QP parity purge that also holds lanes off the page bank of the same number. The
-    conflicts run plants a parity error in every bank of both caches while lane 1
-    streams hits on the other cache's bank of that number. Each verdict of lane 1 must
-    come exactly 5 cycles after acceptance (assertion ``a_hit_latency``).
-  - A bridge abort that also fires in the release state. When the core reset arrives
-    while the bridge waits for the acknowledge to fall, the mutant ends the next
-    transfer one ``pclk`` cycle early with ``apb_pslverr``. The core reset sweep now
-    reads ``BRIDGE_STATUS`` right after the write, and that read must end without
-    ``apb_pslverr``.
+Mutants without an effect
+-------------------------
 
-  Mutant 23 inverts bank 3's QP demand in the bank arbiter, so that bank 3's QP
-  address register loads when a lane wants another bank and not when a lane wants bank
-  3. Before the log took access-control denies first, the conflicts run with seed 2
-  caught it (rel11-106), and with the log priority no run of the locked bench does, in
-  either grade (rel11b-106, rel11b-1g15). The QP bank bench catches it with seed 1.
-  With that bench in, ``signoff run ... --only bench,coverage,mutants`` on 9d35e58
-  caught 30 of 30 mutants in both grades, 20 of 20 in control at 943 ps and 19 of 20
-  at 870 ps, where mutant 104 was again left unsettled. The whole run head-106 on
-  c463491 caught 30 of 30 and 19 of 20, and the whole runs rel11c-1g15 and rel11c-106
-  on 511729c caught 30 of 30 and 20 of 20 in both grades (``runs/release_1_1.rst``).
-  In those whole runs the locked bench alone caught 29 of 30 (96.7%) and all in
-  control. At a release the locked bench alone counts, and both release runs on
-  511729c gave 29 of 30 and 19 of 20, with mutant 104 unsettled.
+Mutant 104 inverts ``held_kind`` in the miss unit where ``if (fill_take)`` chooses
+between a new fill's kind and the held one. Read as the held value inverted, it
+makes the register flip at each edge of the unit clock that takes no fill. No output
+sees it: every use of ``held_kind`` (the match against the waiting slots, the start
+of the fill engine and the bank claims) is qualified by ``held_valid``, which is set
+only at an edge that takes a fill, and at that edge both designs load the fill's
+kind. ``make mutant-proofs`` proves this. It makes two copies of the miss unit from
+the RTL, one with this change, and writes the unit's root clock gate in both as a
+clock enable on ``clk`` (``formal/mutants/gate_to_enable.py``: a register behind the
+gate loads at an edge exactly when the gate's enable or test enable was high before
+it), so that one clock steps the proof. The miter compares every output and every
+register but ``held_kind`` in every cycle from a start of zeros, with all inputs
+free, and k-induction of depth 3 proves it in under a minute. Undefined values
+(out-of-range selects) read as 0 in both copies. A control copy that inverts the
+kind a fill loads fails the same miter at step 2, and the target fails unless it
+does. The proof covers the miss unit alone, which holds every use of the register,
+and rests on that rewrite of its clock gate. Before it, a PDR model checker given a
+miter of the outputs alone, with the gate modelled as a cell and then as an enable,
+did not settle in 30 minutes either time.
 
-  The mutant check's own proof settles mutants 4 and 104 as equivalent in some runs
-  and not in others on the same RTL, and an unsettled one counts as a survivor. In
-  rel11b-1g15 it settled neither, in head-106 not 104, and in rel11b-106, rel11c-1g15
-  and rel11c-106 both. The QP bank bench does not catch either.
-
-  Mutant 104 inverts ``held_kind`` in the miss unit where ``if (fill_take)`` chooses
-  between a new fill's kind and the held one. Read as the held value inverted, it
-  makes the register flip at each edge of the unit clock that takes no fill. No output
-  sees it: every use of ``held_kind`` (the match against the waiting slots, the start
-  of the fill engine and the bank claims) is qualified by ``held_valid``, which is set
-  only at an edge that takes a fill, and at that edge both designs load the fill's
-  kind. ``make mutant-proofs`` proves this. It makes two copies of the miss unit from
-  the RTL, one with this change, and writes the unit's root clock gate in both as a
-  clock enable on ``clk`` (``formal/mutants/gate_to_enable.py``: a register behind the
-  gate loads at an edge exactly when the gate's enable or test enable was high before
-  it), so that one clock steps the proof. The miter compares every output and every
-  register but ``held_kind`` in every cycle from a start of zeros, with all inputs
-  free, and k-induction of depth 3 proves it in under a minute. Undefined values
-  (out-of-range selects) read as 0 in both copies. A control copy that inverts the
-  kind a fill loads fails the same miter at step 2, and the target fails unless it
-  does. The proof covers the miss unit alone, which holds every use of the register,
-  and rests on that rewrite of its clock gate. Before it, a PDR model checker given a
-  miter of the outputs alone, with the gate modelled as a cell and then as an enable,
-  did not settle in 30 minutes either time.
-
-  Mutant 4 drops lane 1's parity event from the register clock enable. It
-  changes nothing at the ports, because a lane registers its parity event and its
-  verdict at the same edge, and the verdict opens the gate in every cycle that the
-  parity event does. ``make mutant-proofs`` proves this. It compares the clock control
-  with a copy made from the RTL with the mutation, both fed by the four lane checks
-  with free inputs and free lane clocks, and every gate enable must be equal in every
-  cycle from a start of zeros. A cover shows that the parity event is reached.
+Mutant 4 drops lane 1's parity event from the register clock enable. It
+changes nothing at the ports, because a lane registers its parity event and its
+verdict at the same edge, and the verdict opens the gate in every cycle that the
+parity event does. ``make mutant-proofs`` proves this. It compares the clock control
+with a copy made from the RTL with the mutation, both fed by the four lane checks
+with free inputs and free lane clocks, and every gate enable must be equal in every
+cycle from a start of zeros. A cover shows that the parity event is reached.
