@@ -348,13 +348,24 @@ allocation order.
 reset. A fill is taken at an edge where ``walk_fill_valid`` and ``walk_fill_ready`` are
 high, and then:
 
-* matches no busy slot: dropped;
-* its key is locked: dropped, and its slot is freed;
-* otherwise written to the cache and its slot is freed. A page fill replaces the way
-  that already holds its page, else an invalid way, else the way not protected (see
-  below), else the way named by the bank's replacement bit, which then toggles. A page
-  is never left in both ways. A QP fill replaces the entry at its index unless that
-  entry is protected, in which case the fill is dropped and its slot freed.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Fill
+     - Outcome
+   * - matches no busy slot
+     - dropped
+   * - its key is locked
+     - dropped, and its slot is freed
+   * - any other
+     - written to the cache, and its slot is freed
+
+A page fill replaces the way that already holds its page, else an invalid way, else the
+way not protected (see below), else the way named by the bank's replacement bit, which
+then toggles. A page is never left in both ways. A QP fill replaces the entry at its
+index unless that entry is protected, in which case the fill is dropped and its slot
+freed.
 
 The written entry takes effect for every stage C compare after the write reaches the
 macro, 5 cycles after the fill is taken plus any wait for an earlier fill on the same
@@ -661,9 +672,10 @@ APB reset (``presetn`` alone):
 * The APB side returns to idle and ``apb_irq`` is low. A core register write in
   progress may take effect or not. The core is otherwise unaffected, and lanes go on.
 
-``test_mode`` high: ``verdict_valid``, ``req_ready``, ``walk_req_valid`` and
-``walk_fill_ready`` are forced low at once, also during scan shift, no bank is granted, every macro chip enable is low, ``req_ready`` is
-low, and both reset synchronisers are held in reset. Leaving test mode is therefore a
+While ``test_mode`` is high, ``verdict_valid``, ``req_ready``, ``walk_req_valid`` and
+``walk_fill_ready`` are forced low at once, also during scan shift. No bank is
+granted, every macro chip enable is low, and both reset synchronisers are held in
+reset. Leaving test mode is therefore a
 core reset and an APB reset together. The core ignores a request from the APB side
 until that side has been seen idle after its reset, so scan data in the APB flops never
 runs as a register access.
