@@ -473,14 +473,22 @@ One lane                 at most 40% of        one lane tree and the shared tree
                          full_load             three macros enabled per request
 =======================  ====================  ============================================
 
+The 1.15 GHz grade keeps the port budgets in picoseconds, so every figure above that is
+derived from the period loses its 73 ps: 417 ps from input to first register, 462 ps
+from last register to output, 372 ps each way on the walker port, 602 ps for the return
+crossbar and 842 ps for stage C, less clock to output and setup. Hold into the macros
+does not depend on the period and stays as above.
+
 The peak load for IR is an estimated 40 mW (31.2 mW of macros and 7 to 9 mW of standard
 cells), about 63 mA at 0.63 V, or about 9 mA for each of the 7 VDD bumps. Sign-off later
 counted 84.4 mW at full load (run rel11d-106), 67.6 mW of it in the macros, and the drop
 was still 1.52%.
 
 To hold leakage inside its budget, LVT is the base library, and the registers, the log,
-MBIST and the APB logic use RVT. Cells with slack are swapped to RVT after routing, and
-leakage and the SLVT share are reported after every repair step.
+MBIST and the APB logic use RVT. Leakage and the SLVT share are reported after every
+repair step. A swap of cells with slack to RVT after routing was tried and not kept,
+because it saved at most 5% of leakage for 28 ps of setup slack while leakage stood at
+a third of its budget (``runs/leakage_recovery.rst``).
 
 Every power figure above that is not a target is an estimate. The measured figures are
 in the run records and in the table of results in the README.
