@@ -13,7 +13,64 @@ RTL, constraint or layout script has changed since.
 The same sequence was made again on 511729c, which has the QP bank bench: runs
 rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
 ``build/``. Both grades' routed DEFs are byte for byte those of rel11b, and every
-recorded figure is equal. The sections below give rel11d first, then rel11c and rel11b.
+recorded figure is equal. The sections below give rel11e and rel11d first, then rel11c
+and rel11b.
+
+rel11e on 83d6f80, with the reset bench
+---------------------------------------
+
+``make signoff-all`` in a fresh clone of 83d6f80 with an empty ``build/``, 1 hour 36
+minutes, exit status 0. The commits from 40dad95 to 83d6f80 add the reset bench as a
+third extra bench of the sign-off, and the unit cell count, the IR map and the flow check
+probes, which the whole run does not read. No RTL, constraint or layout script changed after 40dad95, and both routed DEFs
+are byte for byte those of rel11d. The record check compared both grades' figures with
+the committed ``runs/signoff.csv`` and passed.
+
+rel11e-106::
+
+    PASS  bench        16 of 16 items passed, 467 s
+    PASS  coverage     3 of 3 items passed, 389 s
+    PASS  mutants      2 of 2 items passed, 879 s
+    PASS  clocks       24 of 24 items passed, 1660 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    CHECK slvt_share PASS 3.59% <=25%
+    CHECK utilisation PASS 54.23% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    build/handoff/manifest.json: 12 files, commit 83d6f8063f1d, sign-off: PASS
+
+rel11e-1g15::
+
+    PASS  bench        16 of 16 items passed, 476 s
+    PASS  coverage     3 of 3 items passed, 543 s
+    PASS  mutants      2 of 2 items passed, 757 s
+    PASS  clocks       24 of 24 items passed, 2006 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    CHECK slvt_share PASS 3.07% <=25%
+    CHECK utilisation PASS 54.32% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+    tolerance 1.0 ps: PASS
+    build/1g15/handoff/manifest.json: 12 files, commit 83d6f8063f1d, sign-off: PASS
+
+Mutant proofs::
+
+    [build/parity_enable_cover] DONE (PASS, rc=0)
+    [build/parity_enable_prove] DONE (PASS, rc=0)
+    [build/held_kind_prove] DONE (PASS, rc=0)
+
+The mutant check caught 30 of 30 and 20 of 20 in both grades, with 2 and 1 proved
+equivalent, and the locked bench alone 96.7% and 100%. Coverage stays at 99.2% of
+lines and 98.7% of branches. The root-gate slacks (62.8 and 61.8 ps least) and the hold
+cells (3,243 and 2,711) equal those of rel11d, and ``make ir-map`` on the run's reports
+gives the committed pictures byte for byte. No release run was made on 83d6f80, because
+no design file changed after 511729c.
 
 rel11d on 40dad95, one command for both grades
 ----------------------------------------------

@@ -13,31 +13,29 @@ floorplan, power grid and bump map:
 
 ![Routed layout of the 1.06 GHz grade](runs/route.png)
 
-Both grades are signed off (SIGNOFF PASS) as release 1.1 on 3f9d6c1, from whole runs
-rel11b-106 and rel11b-1g15 and their `--release` runs, made in one fresh clone with an
-empty `build/` ([runs/release_1_1.rst](runs/release_1_1.rst)). The same sequence passed
-again on 511729c, which adds the QP bank bench and changes no design file (runs
-rel11c-1g15 and rel11c-106, with byte-identical routed DEFs). `make signoff-all`, one
-command for both grades and the mutant proofs, rebuilt everything from an empty `build/`
-on 40dad95 and passed once more (runs rel11d-106 and rel11d-1g15, the same routed DEFs).
-Release 1.1 takes two
-changes beside the grade's build. The violation log takes access-control denies ahead of
-malformed requests in the same cycle, which the bench's conflicts run needs at 870 ps.
-The scan chain heads stand on each chain's earliest clock leaf, because the chain heads
-count as port registers and had stood up to 50 ps above their mean
-([runs/log_priority.rst](runs/log_priority.rst)).
+Both grades are signed off (SIGNOFF PASS) as release 1.1 on 3f9d6c1, from whole and
+`--release` runs in one fresh clone with an empty `build/`
+([runs/release_1_1.rst](runs/release_1_1.rst)). The latest whole rebuild, `make
+signoff-all` on 83d6f80 (runs rel11e-106 and rel11e-1g15), passed for both grades with
+the reset bench added to the sign-off, and its routed layouts are byte for byte those
+of the release. Release 1.1 takes two changes beside the grade's build. The violation
+log takes access-control denies ahead of malformed requests in the same cycle, which the
+bench's conflicts run needs at 870 ps. Each scan chain starts on its earliest clock
+leaf, because chain heads count as port registers and had stood up to 50 ps above their
+mean ([runs/log_priority.rst](runs/log_priority.rst)).
 
 ## Targets and measured results
 
 Timing and power are at SS (0.63 V, 100 C) with extracted parasitics unless a row says
 otherwise. Figures that rest on the SRAM macros use their single typical view and are
-estimates. The figures are from runs rel11d-106 and rel11d-1g15 on 40dad95
-([runs/release_1_1.rst](runs/release_1_1.rst)): the sign-off command, or `make
-own-checks` on the run's layout where the source says so. The release runs' mutant
-counts are from 511729c. Every figure equals runs rel11c-106 and rel11c-1g15 on 511729c,
-and every figure but the mutant count equals runs rel11b-106 and rel11b-1g15 on 3f9d6c1.
+estimates. The figures are from runs rel11e-106 and rel11e-1g15 on 83d6f80
+([runs/release_1_1.rst](runs/release_1_1.rst)), measured by the sign-off command or, where
+the Source column says so, by the project's checks on the run's layout. Every figure
+equals runs rel11c and rel11d, and all but the mutant counts equal the release run
+rel11b. Whole runs count the extra benches in the mutant check. The release runs' mutant
+counts, which count the locked bench alone, are from 511729c.
 
-| Target | Limit | 1.06 GHz, rel11d-106 | 1.15 GHz, rel11d-1g15 | Source | State |
+| Target | Limit | 1.06 GHz, rel11e-106 | 1.15 GHz, rel11e-1g15 | Source | State |
 |---|---|---|---|---|---|
 | Core clock, setup | 943 or 870 ps, every mode, SS and FF | +23.3 ps (func), +24.5 ps (mbist) | +24.4 ps (func), +23.6 ps (mbist) | sign-off | met, met |
 | Hold | every mode, FF and SS | +10.9 ps (func and shift at FF) | +10.2 ps (every mode at FF) | sign-off | met, met |
@@ -51,7 +49,7 @@ and every figure but the mutant count equals runs rel11b-106 and rel11b-1g15 on 
 | SRAM chip enables in idle cycles (locked) | 0 | 0 (RTL), 0 (routed netlist) | 0 (RTL), 0 (routed netlist) | sign-off bench; own check | met, met |
 | SLVT share | at most 25% of instances | 3.59% | 3.07% | own check | met, met |
 | Standard-cell leakage (own budget) | at most 1.0 mW at SS | 0.43 mW | 0.43 mW | own check | met, met |
-| Static IR drop | at most 2.4% per rail at full_load | 1.52% | 1.64% | sign-off | met (estimate), met (estimate) |
+| Static IR drop | at most 2.4% per rail at full_load | 1.52% | 1.64% | sign-off ([map](runs/ir_drop.rst)) | met (estimate), met (estimate) |
 | Idle standard-cell power | at most 15% of full_load | 3.3% | 3.1% | own check | met, met |
 | One-lane standard-cell power | at most 40% of full_load | 33.1% | 33.3% | own check | met, met |
 | Scan chains | 16 chains shift | 16 of 16 | 16 of 16 | own check | met, met |
@@ -122,6 +120,12 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
   `req_valid[2]` and `walk_fill_data[63]` set the worst setup paths.
 - The hand-off read-back times a small top from the Liberty views, not the full chip, and
   checks the GDS only by its checksum.
+- `make flow-check-probes` shows seven checks of the layout flow stopping on a bad input.
+  The grid half of the supply check and the copies of the unmatched-constraint stop in
+  the clock tree and scene setup scripts were not made to fail, and the probes ran for
+  the 1.06 GHz grade only ([runs/flow_checks.rst](runs/flow_checks.rst)).
+- The reset bench does not check `CORE_RESET_SEEN` after both resets together, because
+  its value then depends on which synchroniser releases first.
 
 ## Building and testing
 
