@@ -1,6 +1,3 @@
-# Sohag-ACU build. Stages are redone when the content of their inputs changes:
-# every stage depends on a stamp under build/stamps that holds a hash of its inputs.
-
 SHELL := /bin/bash
 PYTHON ?= python3
 
@@ -37,7 +34,7 @@ include tests/extra/extra.mk
 include tests/probes/flow_checks.mk
 
 # CI
-# The README's test command. Each step stops the run on failure.
+# Each step stops the run on failure.
 ci:
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) ci-function
@@ -61,11 +58,7 @@ ci-grade:
 	$(MAKE) ci-early
 
 # SIGN-OFF
-# The whole flow to GDS, the hand-off views, the sign-off command, the project's own checks, the
-# hold cell and root gate reports and a read-back of the views. Every part runs before the result is judged, so
-# one failure does not hide another.
-# signoff-all rebuilds every result: the whole sign-off of both grades, one after the other, and the
-# mutant proofs. Each part runs even if an earlier one failed.
+# Every part runs before the result is judged, so that one failure does not hide another.
 .PHONY: signoff handoff signoff-all
 signoff-all:
 	status=0; \

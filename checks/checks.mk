@@ -19,7 +19,6 @@ include tools/checks.mk
 FORCE:
 
 # LIMITS
-# The specification's targets that sign-off does not measure.
 CHECK_SLVT_MAX_PCT := 25
 CHECK_IDLE_MAX_PCT := 15
 CHECK_ONE_LANE_MAX_PCT := 40
@@ -97,8 +96,7 @@ slvt-share:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) checks/slvt_share.py --def $(CHECK_DEF) --limit $(CHECK_SLVT_MAX_PCT) --out $(CHECK_DIR)
 
-# The specification sets 53% for the design as placed at RTL freeze, so the check reads the placed
-# stage. The routed figure is measured in the run records, where buffer growth is tracked.
+# The 53% applies to the design as placed at RTL freeze, so the check reads the placed stage.
 CHECK_UTILISATION_DEF ?= $(FLOW_RESULTS)/3_place.def
 
 utilisation:

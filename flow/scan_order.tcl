@@ -1,15 +1,8 @@
-# Stitched by location before the tree existed, a chain steps between leaf nets whose clocks
-# differ by up to the tree's skew, and every step onto a later clock costs hold cells in shift.
-# Each chain keeps its flops and its ports. Its flops are taken leaf net by leaf net, the
-# latest clock first, so that no step lands on a later leaf than the one it leaves, and by
-# nearest neighbour within a leaf net.
-#
-# Both ends of a chain are port registers: the scan input times the head's SI pin and the
-# scan output times the tail's Q in every mode, so both count in the port register skew. The
-# lane trees, which hold most port registers, are the shallowest, and a chain's earliest leaf
-# lies nearest them. The tail ends the order on that leaf, and the head is taken from it too
-# (from the next earliest leaf where the earliest has one flop), nearest the chain's old head.
-# The step from the head onto the latest leaf is then the chain's one step onto a later clock.
+# CHAIN ORDER BY CLOCK ARRIVAL
+# Chains stitched before the tree step onto later leaf clocks, and each such step costs hold
+# cells in shift. Each chain is therefore taken leaf net by leaf net, latest clock first,
+# nearest neighbour within a leaf. Head and tail both count as port registers in the skew
+# check, so both are taken from the chain's earliest leaf, which lies nearest the lane trees.
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the manifest of the hand-off folder: commit, files with their hashes and the sign-off verdict."""
+
 import argparse
 import datetime
 import hashlib

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the pin, bump and scan chain tables of the integration notes from the final layout."""
+
 import argparse
 import math
 import re

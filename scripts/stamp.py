@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the content hash of some files to a stamp, touching it only when the hash changes."""
+
 import hashlib
 import sys
 from pathlib import Path

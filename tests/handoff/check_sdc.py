@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the timing of the generated mode SDCs with that of the committed constraints."""
+
 import argparse
 import concurrent.futures
 import math

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Read the hand-off views as chip integration would, and fail on what they can't be used for."""
+
 import argparse
 import json
 import math
