@@ -5,11 +5,13 @@ engines and the host interface and gives every DMA request a verdict (allow, den
 retry) from a queue-pair binding cache, a page ownership cache and a tracker of pages
 in transition. It is one flat block in ASAP7 with twelve SRAM macros, four request lanes,
 a table-walker port and an APB register port, built in two speed grades from one RTL,
-floorplan, power grid and bump map:
+floorplan, power grid and bump map. Both grades have the same port budgets in
+picoseconds.
 
-- **1.06 GHz** (943 ps), `make ... ` in `build/`, configuration `signoff/sohag_acu.toml`
-- **1.15 GHz** (870 ps), `make ... GRADE=1g15` in `build/1g15/`, configuration
-  `signoff/sohag_acu_1g15.toml`, with the same port budgets in picoseconds
+| Grade | Core clock | Build | Sign-off configuration |
+|---|---|---|---|
+| 1.06 GHz | 943 ps | `make ...` in `build/` | `signoff/sohag_acu.toml` |
+| 1.15 GHz | 870 ps | `make ... GRADE=1g15` in `build/1g15/` | `signoff/sohag_acu_1g15.toml` |
 
 ![Routed layout of the 1.06 GHz grade](runs/route.png)
 
