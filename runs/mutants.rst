@@ -83,6 +83,13 @@ proof leaves unsettled counts as a survivor.
      - 20 of 20
      - none (locked bench alone 96.7% and 100%)
 
+   * - rel11f-106, rel11f-1g15
+     - 8a5dd20
+     - locked, QP bank, reset
+     - 30 of 30
+     - 20 of 20
+     - none
+
 The partial runs are ``signoff run ... --only bench,coverage,mutants`` (with lock and
 design for 83d6f80) on the working tree of that commit.
 

@@ -13,8 +13,31 @@ RTL, constraint or layout script has changed since.
 The same sequence was made again on 511729c, which has the QP bank bench: runs
 rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
 ``build/``. Both grades' routed DEFs are byte for byte those of rel11b, and every
-recorded figure is equal. The sections below give rel11e and rel11d first, then rel11c
-and rel11b.
+recorded figure is equal. The sections below give rel11f, rel11e and rel11d first, then
+rel11c and rel11b.
+
+rel11f on 8a5dd20, after the comment changes
+--------------------------------------------
+
+8a5dd20 cuts file headers and comments in the scan order script, the Makefile and some
+scripts, and changes no command. Its ``make signoff-all`` in a fresh clone with an empty
+``build/`` took 1 hour 32 minutes, exit status 0. The scan order stage ran again, and
+both routed DEFs are byte for byte those of rel11e. Both grades gave SIGNOFF PASS with 29
+checks passed and the record check passed against ``runs/signoff.csv``. The own checks,
+the hand-off read-back and the mutant proofs passed with the figures of rel11e::
+
+    PASS  mutants      2 of 2 items passed, 784 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    [build/held_kind_prove] DONE (PASS, rc=0)
+
+The mutant check caught 30 of 30 and 20 of 20 in both grades. CI on the same commit, from
+a fresh clone with an empty home folder, passed in 713 s.
 
 rel11e on 83d6f80, with the reset bench
 ---------------------------------------
