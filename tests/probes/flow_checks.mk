@@ -3,7 +3,8 @@ PROBE_DIR := $(BUILD)/probe_flow
 PROBE_SCRIPTS := tests/probes/flow_checks
 PROBE_SDC := $(notdir $(FLOW_SDC))
 PROBE_PNR = FLOW_THREADS=$(TOOL_THREADS) $(PNR) $(PNR_FLAGS)
-PROBE_NAMES := setup check_timing check_endpoints check_macros check_supply scan_swap read_views
+PROBE_NAMES := setup cts_sdc scenes_sdc check_timing check_endpoints check_macros check_supply check_grid scan_swap \
+	read_views
 PROBE_TARGETS := $(addprefix probe-,$(subst _,-,$(PROBE_NAMES)))
 
 # Every probe runs before the result is judged, so that one miss does not hide another.
@@ -49,6 +50,37 @@ probe-setup:
 	$(call probe_check,setup,setup,2_1_gpl,,$(FLOW_SDC)) > $(PROBE_DIR)/setup/good.log 2>&1 || good=$$?; \
 	$(call probe_check,setup,setup,2_1_gpl,,$(PROBE_DIR)/setup/sdc/$(PROBE_SDC)) > $(PROBE_DIR)/setup/bad.log 2>&1 || bad=$$?; \
 	$(call probe_result,setup,setup.tcl,an SDC naming the missing port apb_pstrb,FLOW FAILED: .*match nothing)
+
+# UNMATCHED CONSTRAINT AFTER THE TREE
+# The bad line is read only once the tree is built, so the check before the tree passes it and
+# the clock tree script's own check must stop on it. The gate it names does not exist.
+probe-cts-sdc:
+	@$(call probe_folder,cts_sdc)
+	@$(call probe_database,cts_sdc,3_place)
+	@$(call probe_constraints,cts_sdc)
+	@printf '%s\n' 'if {[info exists ::clock_tree_built] && $$::clock_tree_built} {' \
+	  '  set_propagated_clock [get_pins u_missing_gate/GCLK]' '}' >> $(PROBE_DIR)/cts_sdc/sdc/$(PROBE_SDC)
+	@good=0; bad=0; \
+	FLOW_RESULTS=$(PROBE_DIR)/cts_sdc $(PROBE_PNR) flow/cts.tcl > $(PROBE_DIR)/cts_sdc/good.log 2>&1 || good=$$?; \
+	FLOW_SDC=$(PROBE_DIR)/cts_sdc/sdc/$(PROBE_SDC) FLOW_RESULTS=$(PROBE_DIR)/cts_sdc $(PROBE_PNR) flow/cts.tcl \
+	  > $(PROBE_DIR)/cts_sdc/bad.log 2>&1 || bad=$$?; \
+	$(call probe_result,cts_sdc,cts.tcl,an SDC naming a missing gate once the tree is built,FLOW FAILED: .*match nothing after the clock tree)
+
+# UNMATCHED CONSTRAINT IN A LATER MODE
+# Stages with scenes read every mode's file. The bad line is in the memory test mode only, so
+# that the functional mode, read first, passes.
+PROBE_MBIST_SDC := $(subst _func.sdc,_mbist.sdc,$(PROBE_SDC))
+
+probe-scenes-sdc:
+	@$(call probe_folder,scenes_sdc)
+	@$(call probe_database,scenes_sdc,4_cts)
+	@$(call probe_constraints,scenes_sdc)
+	@echo 'set_input_delay 5000 -clock pclk [get_ports apb_pstrb*]' >> $(PROBE_DIR)/scenes_sdc/sdc/$(PROBE_MBIST_SDC)
+	@good=0; bad=0; \
+	$(call probe_check,scenes_sdc,setup_scenes,4_cts,,$(FLOW_SDC)) > $(PROBE_DIR)/scenes_sdc/good.log 2>&1 || good=$$?; \
+	$(call probe_check,scenes_sdc,setup_scenes,4_cts,,$(PROBE_DIR)/scenes_sdc/sdc/$(PROBE_SDC)) \
+	  > $(PROBE_DIR)/scenes_sdc/bad.log 2>&1 || bad=$$?; \
+	$(call probe_result,scenes_sdc,setup_scenes.tcl,a memory test mode SDC naming the missing port apb_pstrb,FLOW FAILED: constraints of mode mbist match nothing)
 
 # UNCONSTRAINED REGISTERS
 # Without the input delays of the request lanes, the lane skid registers have no arrival.
@@ -101,6 +133,20 @@ probe-check-supply:
 	$(call probe_check,check_supply,setup,2_1_gpl,check_supply,$(FLOW_SDC)) > $(PROBE_DIR)/check_supply/good.log 2>&1 || good=$$?; \
 	$(call probe_check,check_supply,setup,floating_supply,check_supply,$(FLOW_SDC)) > $(PROBE_DIR)/check_supply/bad.log 2>&1 || bad=$$?; \
 	$(call probe_result,check_supply,check_supply.tcl,2_1_gpl.odb with one VDD pin off its net,FLOW FAILED: .*supply pins are unconnected)
+
+# SUPPLY STRAP WITHOUT VIAS
+# Before detailed placement the supply check judges the grid alone. The bad copy has one VDD strap
+# on M7 cut off from M6 and M8.
+probe-check-grid:
+	@$(call probe_folder,check_grid)
+	@$(call probe_database,check_grid,2_1_gpl)
+	@PROBE_IN=$(PROBE_DIR)/check_grid/2_1_gpl.odb PROBE_OUT=$(PROBE_DIR)/check_grid/cut_strap.odb \
+	  $(PROBE_PNR) $(PROBE_SCRIPTS)/cut_strap_vias.tcl > $(PROBE_DIR)/check_grid/make_bad.log 2>&1 \
+	  || { tail -n 5 $(PROBE_DIR)/check_grid/make_bad.log; exit 1; }
+	@good=0; bad=0; \
+	$(call probe_check,check_grid,setup,2_1_gpl,check_supply,$(FLOW_SDC)) > $(PROBE_DIR)/check_grid/good.log 2>&1 || good=$$?; \
+	$(call probe_check,check_grid,setup,cut_strap,check_supply,$(FLOW_SDC)) > $(PROBE_DIR)/check_grid/bad.log 2>&1 || bad=$$?; \
+	$(call probe_result,check_grid,check_supply.tcl,2_1_gpl.odb with one VDD strap on M7 without vias,Check connectivity failed on VDD)
 
 # FLOP WITHOUT A SCAN TWIN
 # The scan swap is run whole, as its stage is, from a floorplan in a folder of its own.

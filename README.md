@@ -122,10 +122,10 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
   `req_valid[2]` and `walk_fill_data[63]` set the worst setup paths.
 - The hand-off read-back times a small top from the Liberty views, not the full chip, and
   checks the GDS only by its checksum.
-- `make flow-check-probes` shows seven checks of the layout flow stopping on a bad input.
-  The grid half of the supply check and the copies of the unmatched-constraint stop in
-  the clock tree and scene setup scripts were not made to fail, and the probes ran for
-  the 1.06 GHz grade only ([runs/flow_checks.rst](runs/flow_checks.rst)).
+- `make flow-check-probes` shows ten checks of the layout flow stopping on a bad input in
+  both grades. The grid half of the supply check was made to fail only in its form before
+  detailed placement, and it stops by the router's own error
+  ([runs/flow_checks.rst](runs/flow_checks.rst)).
 - The reset bench does not check `CORE_RESET_SEEN` after both resets together, because
   its value then depends on which synchroniser releases first.
 
