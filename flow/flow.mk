@@ -27,7 +27,7 @@ $(STAMPS)/flow_inputs.sha: $(FLOW_NETLIST) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC_FILES)
 
 $(STAMPS)/flow_1_floorplan.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/config.mk tools/pnr.mk flow/setup.tcl flow/floorplan.tcl flow/check_macros.tcl
+	@$(PYTHON) scripts/stamp.py $@ flow/config.mk tools/pnr.mk flow/common.tcl flow/setup.tcl flow/floorplan.tcl flow/check_macros.tcl
 
 $(STAMPS)/flow_1_2_scan.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/scan_swap.tcl
@@ -58,7 +58,7 @@ $(eval $(call flow_stage,2_1_gpl,$(FLOW_RESULTS)/1_3_pdn.odb,global_place))
 $(eval $(call flow_stage,3_place,$(FLOW_RESULTS)/2_1_gpl.odb,place))
 
 # PICTURE
-$(FLOW_RESULTS)/place.png: $(FLOW_RESULTS)/3_place.odb flow/image.tcl
+$(FLOW_RESULTS)/place.png: $(FLOW_RESULTS)/3_place.odb flow/image.tcl flow/common.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/image.tcl > $(FLOW_LOGS)/image.log 2>&1
 
 # LAYOUT STAGES
@@ -74,7 +74,7 @@ $(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_place.odb,cts))
 cts-repair: $(FLOW_RESULTS)/4_cts.odb
 
 $(STAMPS)/flow_4_cts.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/setup_scenes.tcl flow/cts_repair.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
+	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/cts_repair.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
 
 $(eval $(call flow_stage,4_cts,$(FLOW_RESULTS)/4_1_cts.odb,cts_repair))
 
@@ -82,7 +82,7 @@ $(eval $(call flow_stage,4_cts,$(FLOW_RESULTS)/4_1_cts.odb,cts_repair))
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(STAMPS)/flow_5_1_grt.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/setup_scenes.tcl flow/global_route.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
+	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/global_route.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
 
 $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_cts.odb,global_route))
 
@@ -90,7 +90,7 @@ $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_cts.odb,global_route))
 route: $(FLOW_RESULTS)/5_route.odb
 
 $(STAMPS)/flow_5_route.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/setup_scenes.tcl flow/detail_route.tcl flow/check_macros.tcl flow/check_supply.tcl
+	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/detail_route.tcl flow/check_macros.tcl flow/check_supply.tcl
 
 $(eval $(call flow_stage,5_route,$(FLOW_RESULTS)/5_1_grt.odb,detail_route))
 
@@ -100,16 +100,16 @@ finish: $(FLOW_RESULTS)/6_final.odb
 route-image: $(FLOW_RESULTS)/route.png
 
 $(STAMPS)/flow_5_2_eco.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/setup_scenes.tcl flow/eco.tcl tools/pnr_extract.tcl flow/check_macros.tcl flow/check_supply.tcl
+	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/eco.tcl tools/pnr_extract.tcl flow/check_macros.tcl flow/check_supply.tcl
 
 $(eval $(call flow_stage,5_2_eco,$(FLOW_RESULTS)/5_route.odb,eco))
 
 $(STAMPS)/flow_6_final.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/setup_scenes.tcl flow/finish.tcl tools/pnr_extract.tcl flow/def_to_gds.py flow/check_macros.tcl flow/check_supply.tcl
+	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/finish.tcl tools/pnr_extract.tcl flow/def_to_gds.py flow/check_macros.tcl flow/check_supply.tcl
 
 $(eval $(call flow_stage,6_final,$(FLOW_RESULTS)/5_2_eco.odb,finish))
 
-$(FLOW_RESULTS)/route.png: $(FLOW_RESULTS)/5_route.odb flow/image.tcl
+$(FLOW_RESULTS)/route.png: $(FLOW_RESULTS)/5_route.odb flow/image.tcl flow/common.tcl
 	FLOW_IMAGE_STAGE=5_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/image.tcl > $(FLOW_LOGS)/route_image.log 2>&1
 	mv $(FLOW_RESULTS)/5_route.png $@
 
@@ -127,13 +127,13 @@ $(FLOW_VIEWS)/constraints/stamp: $(FLOW_SDC_FILES)
 	touch $@
 
 # The session of the first corner also writes the abstract and the netlist.
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/constraints/stamp flow/views.tcl tools/pnr_extract.tcl
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/constraints/stamp flow/views.tcl flow/common.tcl tools/pnr_extract.tcl
 	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/views_$*.log flow/views.tcl
 
 # One mode's constraints as read at the slow and at the fast corner. The fast session also
 # records the clock arrivals at both corners' reference pins, for the join below.
 .PRECIOUS: $(FLOW_VIEWS)/sdc/%_ss.sdc $(FLOW_VIEWS)/sdc/%_ff.sdc
-$(FLOW_VIEWS)/sdc/%_ss.sdc: $(VIEW_LIBS) $(FLOW_SDC_FILES) flow/write_sdc.tcl
+$(FLOW_VIEWS)/sdc/%_ss.sdc: $(VIEW_LIBS) $(FLOW_SDC_FILES) flow/write_sdc.tcl flow/common.tcl
 	@mkdir -p $(@D)
 	VIEW_MODE=$* VIEW_CORNER=ss openroad -no_splash -exit -threads $(FLOW_THREADS) flow/write_sdc.tcl \
 		> $(FLOW_LOGS)/views_sdc_$*_ss.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_sdc_$*_ss.log; exit 1; }
@@ -149,7 +149,7 @@ $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(FLOW_VIEWS)/sdc/%_ss.sdc $(FLOW_VIEWS)/sdc
 .PHONY: hold-report
 hold-report: $(FLOW_RESULTS)/reports/hold_cells.txt
 
-$(FLOW_RESULTS)/reports/hold_cells.txt: $(FLOW_RESULTS)/6_final.odb flow/hold_report.tcl flow/setup_scenes.tcl
+$(FLOW_RESULTS)/reports/hold_cells.txt: $(FLOW_RESULTS)/6_final.odb flow/hold_report.tcl flow/common.tcl flow/setup_scenes.tcl
 	$(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/hold_report.log flow/hold_report.tcl
 
 # ROOT GATE REPORT
@@ -160,7 +160,7 @@ root-gates: $(FLOW_RESULTS)/reports/root_gates.txt
 
 GATE_SPEF := $(BUILD)/signoff/full/parasitics/SS.spef
 
-$(FLOW_RESULTS)/reports/root_gates.txt: $(FLOW_RESULTS)/6_final.odb $(GATE_SPEF) flow/root_gates.tcl $(FLOW_SDC_FILES)
+$(FLOW_RESULTS)/reports/root_gates.txt: $(FLOW_RESULTS)/6_final.odb $(GATE_SPEF) flow/root_gates.tcl flow/common.tcl $(FLOW_SDC_FILES)
 	rm -f $@.part
 	for mode in func mbist; do \
 		GATE_MODE=$$mode GATE_DEF=$(FLOW_RESULTS)/6_final.def GATE_SPEF=$(GATE_SPEF) GATE_REPORT=$@.part \

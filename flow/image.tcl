@@ -1,4 +1,3 @@
-set platform $::env(FLOW_PLATFORM)
 set results $::env(FLOW_RESULTS)
 set stage [expr {[info exists ::env(FLOW_IMAGE_STAGE)] ? $::env(FLOW_IMAGE_STAGE) : "3_place"}]
 set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.1}]
@@ -6,12 +5,9 @@ set picture [expr {[info exists ::env(FLOW_IMAGE_FILE)] ? $::env(FLOW_IMAGE_FILE
 
 # LAYOUT FROM DEF
 # OpenROAD can't read the placer's database, so the picture is drawn from the DEF.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(FLOW_VT) {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(FLOW_MACROS) {
-  read_lef $platform/lef/$macro.lef
+source flow/common.tcl
+foreach file [layout_lefs] {
+  read_lef $file
 }
 read_def $results/$stage.def
 

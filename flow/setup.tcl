@@ -2,28 +2,7 @@ set platform $::env(FLOW_PLATFORM)
 set results $::env(FLOW_RESULTS)
 set_thread_count $::env(FLOW_THREADS)
 
-proc stop_flow {message} {
-  puts "FLOW FAILED: $message"
-  exit 1
-}
-
-proc save_stage {name} {
-  write_db $::results/$name.odb
-  write_def $::results/$name.def
-}
-
-# Netlists for the equivalence check leave out the taps, which have no logic.
-proc save_netlist {name} {
-  set taps {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[string match TAPCELL* [$master getName]]} {
-        lappend taps [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $taps $::results/$name.v
-}
+source flow/common.tcl
 
 # Floorplan sizing and the scan swap both need to know which flop becomes which scan flop.
 proc scan_twin {inst} {
@@ -40,24 +19,14 @@ proc scan_twin {inst} {
 }
 
 # LIBERTY AT SS
-# The first file read sets the units, so a cell library (ps, fF) comes before the macros (ns, pF).
-foreach vt $::env(FLOW_VT) {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*]] 0]
-  }
-}
-foreach macro $::env(FLOW_MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach file [corner_liberty ss] {
+  read_liberty $file
 }
 
 # DESIGN
 if {$previous_stage eq ""} {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt $::env(FLOW_VT) {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $::env(FLOW_MACROS) {
-    read_lef $platform/lef/$macro.lef
+  foreach file [layout_lefs] {
+    read_lef $file
   }
   read_verilog $::env(FLOW_NETLIST)
   link_design $::env(FLOW_DESIGN)

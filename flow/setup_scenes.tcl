@@ -3,51 +3,20 @@ set results $::env(FLOW_RESULTS)
 set reports $results/reports
 set_thread_count $::env(FLOW_THREADS)
 
-proc stop_flow {message} {
-  puts "FLOW FAILED: $message"
-  exit 1
-}
-
-proc save_stage {name} {
-  write_db $::results/$name.odb
-  write_def $::results/$name.def
-}
-
-proc save_netlist {name} {
-  set fill {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-        lappend fill [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $fill $::results/$name.v
-}
+source flow/common.tcl
 
 # LIBERTY OF EVERY CORNER
 # All corners are read in one session, and each scene below names the files of its corner,
 # so that repair sees setup at SS and hold at FF together.
 set corner_files [dict create]
 foreach corner $::env(FLOW_CORNERS) {
-  set tag [string toupper $corner]
-  foreach vt $::env(FLOW_VT) {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-      dict lappend corner_files $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*]] 0]
-    }
-  }
-}
-foreach corner $::env(FLOW_CORNERS) {
-  foreach file [dict get $corner_files $corner] {
+  foreach file [cell_liberty $corner] {
     read_liberty $file
   }
+  dict set corner_files $corner [corner_liberty $corner]
 }
-# The macros have one typical view, which serves both corners.
-foreach macro $::env(FLOW_MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
-  foreach corner $::env(FLOW_CORNERS) {
-    dict lappend corner_files $corner $platform/lib/NLDM/$macro.lib
-  }
+foreach file [macro_liberty] {
+  read_liberty $file
 }
 
 # DESIGN

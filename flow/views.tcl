@@ -7,14 +7,9 @@ set_thread_count $::env(FLOW_THREADS)
 # LIBERTY OF ONE CORNER
 # Each corner's view is written in a session of its own. With several corners loaded, the
 # fast view would take the slow clock-to-output and hide hold misses at the top.
-set tag [string toupper $corner]
-foreach vt $::env(FLOW_VT) {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*]] 0]
-  }
-}
-foreach macro $::env(FLOW_MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+source flow/common.tcl
+foreach file [corner_liberty $corner] {
+  read_liberty $file
 }
 read_db $results/6_final.odb
 set block [ord::get_db_block]

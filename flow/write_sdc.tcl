@@ -1,21 +1,15 @@
-set platform $::env(FLOW_PLATFORM)
 set views $::env(FLOW_RESULTS)/views
 set design $::env(FLOW_DESIGN)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set tag [string toupper $corner]
 
 # CELLS AND MACROS OF ONE CORNER
-read_lef [lindex [glob $platform/lef/asap7_tech_*.lef] 0]
-foreach vt $::env(FLOW_VT) {
-  read_lef [lindex [glob $platform/lef/asap7sc7p5t_28_${vt}_*.lef] 0]
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*]] 0]
-  }
+source flow/common.tcl
+foreach file [corner_liberty $corner] {
+  read_liberty $file
 }
-foreach macro $::env(FLOW_MACROS) {
-  read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach file [layout_lefs] {
+  read_lef $file
 }
 
 # ROUTED BLOCK
