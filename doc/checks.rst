@@ -140,8 +140,8 @@ X check
 
 ``checks/xcheck_tb.sv`` starts the netlist with every register unknown and checks that the control outputs are
 unknown before the first clock edge, which shows that the run starts from X. It holds ``rst_n`` and ``presetn``
-low for 45 ns, longer than the minimum of 16 ``clk`` and 4 ``pclk`` cycles, with every other input at 0. From the
-release for 400 ``clk`` cycles, which covers the initialisation pass, it samples ``req_ready``,
+low for 45 ns, longer than the minimum lengths of ``doc/interface.rst`` (Resets), with every other input at 0.
+From the release for 400 ``clk`` cycles, which covers the initialisation pass, it samples ``req_ready``,
 ``verdict_valid``, ``walk_req_valid`` and ``walk_fill_ready`` at every falling ``clk`` edge and ``apb_pready``,
 ``apb_pslverr`` and ``apb_irq`` at every falling ``pclk`` edge. It then reads ``STATUS`` over APB and requires
 a known answer. Any unknown sample fails.

@@ -83,12 +83,12 @@ Clocks and margins
      - 10000
      - 100 MHz APB clock, asynchronous to ``clk``
 
-* Uncertainty is 28 ps for setup and 10 ps for hold. The specification gives these figures for the core
-  clock. We apply them to ``pclk`` as well, where they cost nothing at 10 ns and keep a hold margin on the
-  APB flops.
+* The setup and hold uncertainty is the specification's for the core clock (``doc/plan.rst``, Clocks and
+  modes). We apply the same figures to ``pclk``, where they cost nothing at 10 ns and keep a hold margin on
+  the APB flops.
 * Cell and net delays are derated by 5% early and late. The twelve SRAM macros have only a typical view,
-  so their cell delays are derated by 10% instead (not in addition). Every figure that rests on the macro
-  timing is therefore an estimate.
+  so their cell delays take the wider derate of ``doc/plan.rst`` (Caches and macros) instead (not in
+  addition). Every figure that rests on the macro timing is therefore an estimate.
 * Clocks stay ideal until the layout flow sets ``::clock_tree_built`` to 1 and reads the mode file again
   after clock tree synthesis. The file then propagates both clocks.
 
@@ -97,7 +97,8 @@ Port budgets
 
 Every port delay counts from the mean clock arrival at the registers (``at_mean_arrival``, from the
 sign-off package's ``sdc.tcl``). Before the tree this is the ideal clock edge, and after it a reference
-pin near the mean, so a budget means the same time at the port in both states. Every ``-min`` is 0.
+pin near the mean, so a budget means the same time at the port in both states. Every ``-min`` is the hold
+budget of ``doc/plan.rst`` (Budgets).
 
 .. list-table::
    :header-rows: 1
@@ -107,44 +108,41 @@ pin near the mean, so a budget means the same time at the port in both states. E
      - Clock
      - Input
      - Output
-     - Left inside
    * - request lanes
      - ``req_valid``, ``req_addr``, ``req_td_id``, ``req_qpn``, ``req_length``, ``req_write``, ``req_tag``,
        ``req_ready``
      - ``clk``
-     - 425
-     - 380
-     - 943 - 425 - 28 = 490 to the first register, 943 - 380 - 28 = 535 from ``req_ready``
+     - ``lane_input``
+     - ``lane_output``
    * - verdicts
      - ``verdict_valid``, ``verdict_data``
      - ``clk``
      -
-     - 380
-     - 535 from the last register
+     - ``lane_output``
    * - table walker
      - ``walk_*``
      - ``clk``
-     - 470
-     - 470
-     - 943 - 470 - 28 = 445 each way
+     - ``walk_delay``
+     - ``walk_delay``
    * - APB
      - ``apb_*``
      - ``pclk``
-     - 5000
-     - 5000
-     - half of the APB period
+     - ``apb_delay``
+     - ``apb_delay``
    * - scan chains 0 to 14
      - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - half period
-     - half period
-     - 5000 in shift, 471.5 in func and mbist
+     - ``core_scan_delay``
+     - ``core_scan_delay``
    * - scan chain 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``pclk``
-     - 5000
-     - 5000
-     - half of the APB period
+     - ``apb_delay``
+     - ``apb_delay``
+
+Outside shift ``lane_input``, ``lane_output``, ``walk_delay`` and ``apb_delay`` hold the port budgets of
+``doc/plan.rst`` (Budgets), where what each leaves inside the block is derived. ``core_scan_delay`` is half of
+the core period in every mode (471.5 in func and mbist).
 
 In shift the tester drives and strobes every pin at half of the 10 ns period, so all ports on ``clk`` take
 5000 there in place of the system budgets. Outside shift the scan ports keep delays because the first flop
@@ -215,8 +213,7 @@ files of its own, which set the core period to 870 ps and then read the files ab
      - ``make ... GRADE=1g15``, in ``build/1g15/``
 
 Every port budget, the uncertainty and the shift and APB periods are the same in both grades, in
-picoseconds, so the block drops into the same place in the chip. At 870 ps the request lanes keep
-870 - 425 - 28 = 417 ps to the first register, the verdicts 462 ps from the last one and the walker port
-372 ps each way. The reset bounds and the crossing bounds follow the core period, and the scan ports on
-``clk`` get 435 ps outside shift.
+picoseconds, so the block drops into the same place in the chip. What the budgets leave inside the block at
+870 ps is derived in ``doc/plan.rst`` (Budgets). The reset bounds and the crossing bounds follow the core
+period, and the scan ports on ``clk`` get 435 ps outside shift.
 

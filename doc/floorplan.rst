@@ -117,8 +117,8 @@ Pins
      - M4
      -
 
-Within a lane the pins follow the order above and rise by bit, so lane ``i`` of a bus of
-width ``W`` occupies bits ``W*i`` to ``W*i+W-1`` of the port. The walker pins sit above the
+Within a lane the pins follow the order above and rise by bit, with each bus flattened
+by lane as ``doc/interface.rst`` (Ports) describes. The walker pins sit above the
 east macros and run north over them on M5 and M7, which the macros leave free. The east
 pins stay above the macro row because the macros block M4.
 
@@ -177,17 +177,16 @@ bumps. Over each macro, M5 and M7 have denser straps of their own.
      - 1.0
      - power only, fed by the bumps
 
-The macros draw most of the current. Sign-off counts 84.4 mW at full load in run
-rel11c-106, about four fifths of it in the macros, with 3.0 mW added to each 256x64 macro
-and 1.8 mW to each 256x32 macro. Their
-supplies are M4 bars across their full width, VDD and VSS in turn every 0.384. With the
-core straps alone, the worst 256x32 macro had a single VDD strap on M5 above it, and the
-nearest VDD strap on M7 stood 4.5 away, so its whole current ran along M6 and into that
-one M5 strap. The macro grid therefore replaces the core straps on M5 and M7 over each
-macro by its own at a pair pitch of 2.16, with every M7 strap above an M5 strap. A 256x64
-macro has 7 M5 straps of VDD and 8 of VSS (a 256x32 macro 3 and 4), each with a via onto
-every bar of its rail, and the current rises to M8 through via stacks wherever the M6
-straps cross.
+The macros draw most of the current, about four fifths of the sign-off power at full
+load once the specification's power for each active macro is added (``doc/plan.rst``,
+Budgets, and ``doc/integration.rst``, Power). Their supplies are M4 bars across their
+full width, VDD and VSS in turn every 0.384. With the core straps alone, the worst
+256x32 macro had a single VDD strap on M5 above it, and the nearest VDD strap on M7
+stood 4.5 away, so its whole current ran along M6 and into that one M5 strap. The macro
+grid therefore replaces the core straps on M5 and M7 over each macro by its own at a
+pair pitch of 2.16, with every M7 strap above an M5 strap. A 256x64 macro has 7 M5
+straps of VDD and 8 of VSS (a 256x32 macro 3 and 4), each with a via onto every bar of
+its rail, and the current rises to M8 through via stacks wherever the M6 straps cross.
 
 Vias between M6 and M7 use a cut pitch of 0.34 by 0.08, in both grids, and those between
 M8 and M9 a cut pitch of 0.114, because the default arrays break the V6 and V8 spacing
@@ -197,12 +196,10 @@ them 8.4e-3 and 8.9e-3 with ``set_layer_rc``.
 Bumps and feed points
 ---------------------
 
-Bumps sit on a 50 um grid centred on the die, at (xc + 50i, yc + 50j), with VDD where
-i + j is even and VSS where it is odd. Each bump is a 15 um square pad that feeds the M9
-straps under the part of it that lies on the die. Each bump column alternates rails, so
-the straps under a column must hold both rails. The bumps of one rail are 71 apart on the
-diagonal, and some macros lie 45 to 50 from the nearest bump of a rail, so most of the
-drop is spent spreading the current through M8 and M9.
+The bump grid, its rails and the pads are set in ``doc/plan.rst`` (Floorplan). Each bump
+column alternates rails, so the straps under a column must hold both rails. Some macros
+lie 45 to 50 from the nearest bump of a rail, so most of the drop is spent spreading the
+current through M8 and M9.
 
 The M8 and M9 pitch is derived from that:
 
@@ -236,8 +233,8 @@ Static drop
 -----------
 
 Sign-off's static drop at full-load power, with the bumps as ideal supplies, is given
-below. The macro power rests on the macros' Liberty and the added figures, so these are
-estimates.
+below for run rel11d-106 (``runs/ir_drop.rst``). The macro power rests on the macros'
+Liberty and the added figures, so these are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +251,9 @@ estimates.
 
 The worst points are the macros farthest from a bump of their rail. At the VDD one, M8 and
 M9 take 6.6 mV and the macro's stack from M7 down to its supply bars 2.9 mV. With the
-core straps alone and straps of 1.6 on M8 and M9, the worst drop was 3.32% on VDD and
-2.52% on VSS. Of the 20.9 mV at the worst VDD macro, M6 alone took 5.6 mV and M8 and M9
-8.8 mV.
+core straps alone and straps of 1.6 on M8 and M9 (run full1), the worst drop was 3.32% on
+VDD and 2.52% on VSS. Of the 20.9 mV at the worst VDD macro, M6 alone took 5.6 mV and M8
+and M9 8.8 mV.
 
 Scan
 ----
@@ -368,9 +365,10 @@ view and are estimates.
 
 Synthesis maps each grade for its own clock, so the 1.06 GHz netlist starts slower. Its
 seven failing endpoints at placement are tracker compares into the lane checks, which
-the repair after the clock tree closes (+23.3 ps at sign-off). The SLVT share falls to
-3.59% and 3.07% in the repairs after the clock tree and at global route
-(``build/flow/reports/cts_repair.txt`` and ``global_route.txt``).
+the repair after the clock tree closes. The SLVT share falls in the repairs after the
+clock tree and at global route (``build/flow/reports/cts_repair.txt`` and
+``global_route.txt``). The README gives both grades' setup slack and SLVT share at
+sign-off.
 
 No clock tree has been built, so hold and the latency of the root clock gates are not
 judged here.

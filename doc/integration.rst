@@ -9,16 +9,15 @@ connect, time and power it. The behaviour at the ports and the registers is spec
 Ports and budgets
 -----------------
 
-Each budget is the part of the 943 ps cycle (870 ps in the 1.15 GHz grade, which keeps
-the same budgets) that the logic outside the block may use,
-given as an input or output delay on ``clk``. The block uses the rest, less 28 ps of
-uncertainty. Lane buses are flattened, lane ``i`` in bits ``[W*i+W-1 : W*i]``.
-Every port also has a minimum delay of 0 from the same reference, so the chip may change
-an input at the clock edge and needs no hold time from the block's outputs. The block
-holds its inputs with its own hold cells (about 1,950 in the 1.06 GHz grade's final layout
-and 1,400 in the 1.15 GHz grade's, runs rel11c-106 and rel11c-1g15). Delays count
-from the mean clock arrival at the block's registers, so a top timed from the block's
-Liberty view must be held to these budgets rather than to the view's own arcs.
+The ports are grouped below by edge and clock. The budget of each group, which is the
+part of the cycle that the logic outside the block may use, is derived in
+``doc/plan.rst`` (Budgets) together with what it leaves inside the block and the hold
+budget of every port. The shift budget of the scan ports is in the same document (Test
+mode and scan). Lane buses are flattened as ``doc/interface.rst`` (Ports) describes.
+The README gives the number of hold cells that the block spends on its inputs. Delays
+count from the mean clock arrival at the block's registers (``doc/constraints.rst``,
+Port budgets), so a top timed from the block's Liberty view must be held to these
+budgets rather than to the view's own arcs.
 
 .. list-table::
    :header-rows: 1
@@ -26,46 +25,32 @@ Liberty view must be held to these budgets rather than to the view's own arcs.
    * - Edge
      - Ports
      - Clock
-     - Outside budget
-     - Inside
    * - North
      - ``req_valid[3:0]``, ``req_addr[207:0]``, ``req_td_id[63:0]``, ``req_qpn[95:0]``,
        ``req_length[51:0]``, ``req_write[3:0]``, ``req_tag[31:0]``
      - ``clk``
-     - 425 ps input delay
-     - 490 ps
    * - North
      - ``req_ready[3:0]``, ``verdict_valid[3:0]``, ``verdict_data[43:0]``
      - ``clk``
-     - 380 ps output delay
-     - 535 ps
    * - South
      - ``walk_req_valid``, ``walk_req_ready``, ``walk_req_data[63:0]``,
        ``walk_fill_valid``, ``walk_fill_ready``, ``walk_fill_data[63:0]``
      - ``clk``
-     - 470 ps each way
-     - 445 ps
    * - East
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
        ``apb_pslverr``, ``apb_irq``
      - ``pclk``
-     - 5 ns each way
-     - 5 ns
    * - East
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``, ``pclk`` in shift
-     - 5 ns each way in shift
-     - 5 ns
    * - West
      - ``clk``, ``rst_n``
-     -
-     -
      -
 
 ``req_ready`` is driven by a register and never depends on ``req_valid`` in the same
 cycle. ``req_valid`` also feeds its lane's root clock gate, and it starts the block's worst
-setup path in both grades, so the 425 ps input delay must not grow. Verdicts have no
+setup path in both grades, so its input delay must not grow. Verdicts have no
 back-pressure, and the DMA engine must take a verdict in the cycle it is valid.
 
 Pins
@@ -115,21 +100,9 @@ Clock     Period                           Relation
 ========  ===============================  ==========================================
 
 Both resets are active low, asserted asynchronously at the pin and released through a
-synchroniser inside, so the chip may drive them from any domain. Both clocks must run
-during either reset, and a reset must last at least as long as given below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Domain
-     - Minimum assertion
-   * - ``rst_n``
-     - core
-     - 16 ``clk`` cycles and 4 ``pclk`` cycles (40 ns at nominal clocks)
-   * - ``presetn``
-     - APB
-     - 4 ``pclk`` cycles and 4 ``clk`` cycles
+synchroniser inside, so the chip may drive them from any domain. ``rst_n`` resets the
+core and ``presetn`` the APB side. The minimum length of each reset, and the clocks that
+must run during it, are given in ``doc/interface.rst`` (Resets).
 
 The block relies on these rules at the chip level:
 
@@ -143,7 +116,8 @@ The block relies on these rules at the chip level:
   ``STATUS.RESET_FLAG`` or ``BRIDGE_STATUS.CORE_RESET_SEEN`` set, because a core reset
   clears the tracker. The lanes answer retry until firmware then sets ``CTRL.ENABLE``.
 * A DMA engine that gets a retry for a missed request issues that request again before
-  other requests on the same lane.
+  other requests on the same lane, because replacement protection promises progress only
+  to such an engine (``doc/interface.rst``, Replacement protection).
 
 Test
 ----
@@ -167,20 +141,20 @@ of flops and inverters returns its data inverted.
    :end-before: .. END chains
 
 Leaving test mode resets both domains and starts the initialisation pass, during which
-``req_ready`` stays low for about 256 ``clk`` cycles. MBIST is not a pin mode. It is
-started and read over APB.
+``req_ready`` stays low (``doc/interface.rst``, MBIST and initialisation). MBIST is not a
+pin mode. It is started and read over APB.
 
 Supply and bumps
 ----------------
 
 The block has one supply, VDD at 0.7 V nominal and 0.63 V at the slow corner, with VSS.
-It is fed from above only and has no supply pins on its edges. Supply enters from bumps
-on a 50 um checkerboard centred on the block, VDD where i + j is even and VSS where it is
-odd, with 15 um square pads. The bump at (i, j) is centred at (107.028 + 50i,
-66.960 + 50j). The 15 bumps that reach the die are listed below in block coordinates,
-with the number of feed points that the power grid stage gives each of them. The pads
-of the west and east columns hang 0.472 um over the die edge. The chip bump array must
-land on these centres, otherwise the grid and its IR-drop result no longer hold.
+It is fed from above only and has no supply pins on its edges. Supply enters from the
+bump grid of ``doc/plan.rst`` (Floorplan), whose bump at (i, j) is centred at
+(107.028 + 50i, 66.960 + 50j). The 15 bumps that reach the die are listed below in block
+coordinates, with the number of feed points that the power grid stage gives each of
+them. The pads of the west and east columns hang 0.472 um over the die edge. The chip
+bump array must land on these centres, otherwise the grid and its IR-drop result no
+longer hold.
 
 .. include:: integration_tables.rst
    :start-after: .. START bumps
@@ -188,17 +162,17 @@ land on these centres, otherwise the grid and its IR-drop result no longer hold.
 
 The pads land on the top of the grid:
 
-* M9 runs vertically and M8 horizontally, both with straps 0.44 um wide and a VDD and
-  VSS pair every 1.0 um.
+* M9 runs vertically and M8 horizontally, both with the strap width and pair pitch of
+  ``doc/floorplan.rst`` (Power grid).
 * On M9 each pair is centred on a bump column, with VDD 0.25 um west of it. On M8 each
   pair is centred on a bump row, with VDD 0.25 um south of it.
 * Both layers carry power only and run out to the die edge, so the abstract LEF shows
   them as VDD and VSS pin shapes across the whole block.
 
-The block's static IR-drop limit is 3% per rail at 1.25 times the full-load power, which
-sign-off checks as 2.4% at full-load power with the bumps as ideal supplies. It is the
-block's share of the drop. The drop in the bumps and above them adds to it and must fit
-in the share of the chip.
+The block's static IR-drop limit, and the figure that sign-off checks for it at full-load
+power with the bumps as ideal supplies, are derived in ``doc/plan.rst`` (Budgets). It is
+the block's share of the drop. The drop in the bumps and above them adds to it and must
+fit in the share of the chip.
 
 Power
 -----
@@ -206,69 +180,20 @@ Power
 Power is taken at SS (0.63 V, 100 C) from the testbench runs ``idle``, ``one_lane`` and
 ``full_load`` on the final netlist with the sign-off run's extracted parasitics, each at
 its grade's clock (``make own-checks``, runs rel11c-106 and rel11c-1g15 on 511729c). The
-ratio is the standard-cell power of a run over that of ``full_load``. The specification
-limits it to 15% when idle and 40% with one lane, and no macro chip enable may be asserted
-in an idle cycle. The standard-cell leakage has a budget of 1.0 mW at SS.
+ratio is the standard-cell power of a run over that of ``full_load``. The limits on the
+ratios, on macro chip enables in idle cycles and on standard-cell leakage are those of
+``doc/plan.rst`` (Power and Budgets). The power of each run, its ratio and the macro
+estimate are in the power table of the README, and the check's result lines are in
+``runs/release_1_1.rst``. Leakage is 0.42 to 0.43 mW of the standard-cell power in every
+run at 943 ps, and 0.42 to 0.44 mW at 870 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Grade
-     - Run
-     - Standard cells (mW)
-     - of which leakage (mW)
-     - Macros, estimate (mW)
-     - Total, estimate (mW)
-     - Ratio
-   * - 1.06 GHz
-     - ``idle``
-     - 0.52
-     - 0.43
-     - 0
-     - 0.52
-     - 3.3%
-   * - 1.06 GHz
-     - ``one_lane``
-     - 5.15
-     - 0.43
-     - 7.8
-     - 13.0
-     - 33.1%
-   * - 1.06 GHz
-     - ``full_load``
-     - 15.57
-     - 0.42
-     - 31.2
-     - 46.8
-     - 100%
-   * - 1.15 GHz
-     - ``idle``
-     - 0.54
-     - 0.43
-     - 0
-     - 0.54
-     - 3.1%
-   * - 1.15 GHz
-     - ``one_lane``
-     - 5.71
-     - 0.44
-     - 8.5
-     - 14.2
-     - 33.3%
-   * - 1.15 GHz
-     - ``full_load``
-     - 17.13
-     - 0.42
-     - 33.8
-     - 50.9
-     - 100%
-
-The macro column is the specification's 3.0 mW for each active 256x64 macro and 1.8 mW
-for each active 256x32 macro (3.25 and 1.95 mW at 870 ps), at the chip-enable rate that the bench measures: all twelve
-in every cycle under full load, the two page macros of one bank and one QP macro with one lane,
-and none when idle. The macros' own Liberty view gives 35.8 mW (38.6 mW at 870 ps) in both loaded runs and
-1.5 mW idle whatever their activity, so it is left out of the table. The sign-off
-command's power figure under full load (84.4 mW, and 91.6 mW at 870 ps) adds both.
+The macro column of that table takes the specification's power for each active macro
+(``doc/plan.rst``, Budgets) at the grade's clock, and the chip-enable rate that the bench
+measures: all twelve in every cycle under full load, the two page macros of one bank and
+one QP macro with one lane, and none when idle. The macros' own Liberty view gives
+35.8 mW (38.6 mW at 870 ps) in both loaded runs and 1.5 mW idle whatever their activity,
+so it is left out of the table. The sign-off command's power figure under full load
+(84.4 mW, and 91.6 mW at 870 ps) adds both.
 
 Estimates
 ---------
@@ -276,11 +201,12 @@ Estimates
 The SRAM macros come with a typical view only, and their power with an abstract model.
 These figures rest on them and are estimates:
 
-* macro power in every run, taken as 3.0 mW per active 256x64 macro and 1.8 mW per
-  active 256x32 macro, and the macro and total columns of the power table
+* macro power in every run, taken from the specification's power for each active
+  macro, and the macro and total columns of the README's power table
 * the static IR drop, which is computed from that power
 * timing through the macros at every corner, in sign-off and in the Liberty views,
-  where the single typical view is derated by 10%
+  where the single typical view takes the derate of ``doc/constraints.rst`` (Clocks and
+  margins)
 * macro leakage
 
 Hand-off views
@@ -330,15 +256,14 @@ views handed off are the ones that ``make signoff`` builds from that commit, and
 --------------
 
 A 1.15 GHz grade of the block runs ``clk`` at 870 ps. It has the same ports, pins, bumps,
-outline, macro row and scan chains, and the same budgets in picoseconds as in the tables
-above, so it drops into the same place. The logic inside a budget shrinks by the 73 ps
-that the period loses (417 ps after the request-lane inputs, 462 ps before the verdict
-outputs, 372 ps each way on the walker port). The reset and crossing bounds follow the
-period.
+outline, macro row and scan chains, and the same port budgets in picoseconds, so it drops
+into the same place. The logic inside a budget shrinks by the 73 ps that the period
+loses, as ``doc/plan.rst`` (Budgets) derives. The reset and crossing bounds follow the
+period (``doc/constraints.rst``, Speed grades).
 
 ``make handoff GRADE=1g15`` builds the grade's views into ``build/1g15/handoff``, with the
 same file names as above. Its layout differs from the 1.06 GHz one cell by cell, because
 synthesis maps for 870 ps, so the two grades' netlists, SPEF and Liberty views are not
 interchangeable. The grade's power, on its routed netlist at 870 ps with the same bench
-runs, is in the table above. The grade is signed off beside the 1.06 GHz grade, and
-``runs/grade_1g15.rst`` records how it closed.
+runs, is in the README's power table. The grade is signed off beside the 1.06 GHz grade,
+and ``runs/grade_1g15.rst`` records how it closed.

@@ -683,9 +683,5 @@ runs as a register access.
 Integration rules
 -----------------
 
-* The table walker and the DMA engines share ``rst_n`` (or drop outstanding requests on it).
-* The walker answers every request with exactly one fill.
-* Firmware relocks every page and QP still in transition after ``STATUS.RESET_FLAG``
-  or ``BRIDGE_STATUS.CORE_RESET_SEEN`` is seen set.
-* A DMA engine that gets a retry for a missed request issues that request again before
-  other requests on the same lane, or replacement protection may not help it.
+The rules that the block needs the DMA engines, the table walker and firmware to keep
+are listed, with their reasons, in ``doc/integration.rst`` (Clocks and resets).

@@ -45,11 +45,11 @@ request in stage A, and the next transfer goes into the skid register, so
 ``req_ready`` falls one cycle later and stays a plain flop. Requests that need no bank
 (rules 1 to 3) leave stage A without a grant and keep their place in the lane.
 
-The page crossing check needs a 13-bit adder, which does not fit behind the 425 ps
-input delay, so it is made in stage A. The arbiter sees such a request as one that
-needs banks, and the lane then leaves stage A whether or not it was granted, with its
-chip enables suppressed. A crossing request can therefore cost another lane one
-cycle, but it is never held.
+The page crossing check needs a 13-bit adder, which does not fit behind the request
+input delay (``doc/plan.rst``, Budgets), so it is made in stage A. The arbiter sees
+such a request as one that needs banks, and the lane then leaves stage A whether or
+not it was granted, with its chip enables suppressed. A crossing request can therefore
+cost another lane one cycle, but it is never held.
 
 The logic is not reset while ``test_mode`` is high. ``req_ready``, ``walk_req_valid`` and
 ``walk_fill_ready`` therefore fall at the first edge in test mode, and a pending walker

@@ -145,9 +145,8 @@ in ``PARITY_COUNT`` and purged. A fill that matches no busy slot is dropped.
 Two requests whose entries share a set could evict each other for ever, for example QPs
 0x001 and 0x401 on one direct-mapped index, or three pages in one two-way set. The miss
 unit therefore protects the entries of one missed request at a time, chosen in rotating
-lane order. Fills of other keys do not replace a protected entry. Protection ends at the
-lane's next verdict that is not a retry, when the request's page or QP is locked, or
-after 1024 cycles. The exact victim rules are in ``doc/interface.rst``.
+lane order. Fills of other keys do not replace a protected entry. The end of protection
+and the exact victim rules are specified in ``doc/interface.rst`` (Misses and fills).
 
 Invalidation
 ------------
@@ -165,9 +164,10 @@ The drain is a fixed wait for checks and a snapshot for misses:
 * The engine records which miss slots are busy at edge N+1 and waits until each of
   them has been freed. A fill whose key is locked is dropped and frees its slot.
 
-Only then is the lock acknowledged (``STATUS.CMD_DONE``), at edge N+3 at the earliest.
-The models acknowledge at N+2. The RTL allocates a miss one edge after its verdict, so
-its snapshot is taken one edge later (``doc/microarchitecture.rst``).
+Only then is the lock acknowledged (``STATUS.CMD_DONE``), at the earliest edge given in
+``doc/interface.rst`` (Invalidation). The models acknowledge at N+2. The RTL allocates a
+miss one edge after its verdict, so its snapshot is taken one edge later
+(``doc/microarchitecture.rst``).
 Firmware updates its tables and unlocks. The snapshot closes the race in which the
 walker reads the old table and the fill arrives after the unlock and installs a stale
 owner. The miss unit also compares the tracker again when it allocates a slot, because a
@@ -282,49 +282,39 @@ enables come from registers inside the block and have most of a cycle.
 
 At 870 ps the lane enables lose 73 ps, because ``req_valid`` keeps its 425 ps. The
 datapath enable, an OR of sources spread over the whole block, had the least slack at
-943 ps (84 ps in sign-off) and keeps about 11 ps before any repair. Its levers, in the
-order we take them, are an earlier enable where the behaviour allows it, a gate placed at
-the centroid of its sources with a short tree below it, and a datapath gate split by
-region. ``runs/grade_1g15.rst`` gives the slack that each root gate reached.
+943 ps (84 ps in sign-off run full5) and keeps about 11 ps before any repair. Its levers,
+in the order we take them, are an earlier enable where the behaviour allows it, a gate
+placed at the centroid of its sources with a short tree below it, and a datapath gate
+split by region. ``runs/grade_1g15.rst`` gives the slack that each root gate reached.
 
 Resets
 ------
 
 Both resets are asserted asynchronously at the pin, synchronised, and applied
 synchronously. Every root gate is open during reset, so every register sees a reset
-edge. While a domain is in reset its ports accept nothing. ``req_ready``,
-``walk_req_valid`` and ``walk_fill_ready`` are low, and APB transfers to core registers
-end with ``apb_pslverr`` and no effect.
+edge. While a domain is in reset its ports accept nothing.
 
 The core reset synchroniser has two outputs one edge apart. ``reset_n_early`` closes the
 ports, so ``req_ready`` falls one cycle before the logic behind it enters reset and no
 request is accepted by logic in reset.
 
-===========  ======================  ===============================================
-Reset        Minimum assertion       What it must clear
-===========  ======================  ===============================================
-``rst_n``    16 ``clk`` cycles and   the synchroniser and the early port close,
-             4 ``pclk`` cycles       every core register through open gates, and the
-                                     bridge's view of ``CORE_IN_RESET`` through its
-                                     own synchroniser
-``presetn``  4 ``pclk`` cycles and   the bridge and its synchronisers, and the core's
-             4 ``clk`` cycles        view of the bridge request falling
-===========  ======================  ===============================================
+The minimum assertion of each reset is given in ``doc/interface.rst`` (Resets). It is
+long enough to clear the following.
 
-A core reset alone loses every lock, every miss slot, the counters, the log and CTRL,
-and sets ``STATUS.RESET_FLAG``. Accepted requests whose verdict has not left are lost,
-so the DMA engines share ``rst_n`` or drop their outstanding requests on it. The walker
-shares ``rst_n``, so no fill from before the reset can arrive after it. The
-initialisation pass follows, then the lanes accept requests and answer retry with cause
-1 until firmware sets ``CTRL.ENABLE``. A write that sets ``CTRL.ENABLE`` is refused
-while ``RESET_FLAG`` is set, so firmware must clear it and lock again every key still in
-transition first. On the APB side a transfer in progress ends normally or with
-``apb_pslverr``, ``BRIDGE_STATUS.CORE_RESET_SEEN`` is set, and ``BRIDGE_STATUS`` stays
-readable.
+===========  ===============================================
+Reset        What the minimum assertion must clear
+===========  ===============================================
+``rst_n``    the synchroniser and the early port close,
+             every core register through open gates, and the
+             bridge's view of ``CORE_IN_RESET`` through its
+             own synchroniser
+``presetn``  the bridge and its synchronisers, and the core's
+             view of the bridge request falling
+===========  ===============================================
 
-An APB reset alone returns the bridge to idle and drops ``apb_irq``. A core register
-write in progress may take effect or not. The core is otherwise unaffected, and the
-lanes go on.
+What a reset of one domain alone does at the ports and registers is specified in the
+same section. The rules that this sets for the DMA engines, the walker and firmware are
+collected in ``doc/integration.rst`` (Clocks and resets).
 
 Initialisation and MBIST
 ------------------------
@@ -446,6 +436,11 @@ Last register to output  535 ps                943 - 380 - 28, verdict and ``req
 Walker, each way         445 ps                943 - 470 - 28, walker registers at the
                                                south-east
 APB, each way            5 ns                  50% of the ``pclk`` period
+Hold at the ports        0 ps outside          the minimum delay of every input and output,
+                                               so the chip may change an input at the clock
+                                               edge and needs no hold time from the block's
+                                               outputs. The block holds its inputs with its
+                                               own hold cells.
 Return crossbar          675 ps for wire,      943 - 28 - 218 x 1.1, about 100 um of wire
                          4:1 selection and     (estimate, macro timing)
                          setup
@@ -473,6 +468,9 @@ One lane                 at most 40% of        one lane tree and the shared tree
                          full_load             three macros enabled per request
 =======================  ====================  ============================================
 
+In the first three rows the middle term is the budget outside the block, which is set as
+the port's input or output delay. On APB each side gets the figure given.
+
 The 1.15 GHz grade keeps the port budgets in picoseconds, so every figure above that is
 derived from the period loses its 73 ps: 417 ps from input to first register, 462 ps
 from last register to output, 372 ps each way on the walker port, 602 ps for the return
@@ -481,8 +479,9 @@ does not depend on the period and stays as above.
 
 The peak load for IR is an estimated 40 mW (31.2 mW of macros and 7 to 9 mW of standard
 cells), about 63 mA at 0.63 V, or about 9 mA for each of the 7 VDD bumps. Sign-off later
-counted 84.4 mW at full load (run rel11d-106), 67.6 mW of it in the macros, and the drop
-was still 1.52%.
+counted more than this at full load, with 67.6 mW in the macros alone (run rel11d-106,
+and the total in ``doc/integration.rst``, Power), and the drop still met its limit
+(``doc/floorplan.rst``, Static drop).
 
 To hold leakage inside its budget, LVT is the base library, and the registers, the log,
 MBIST and the APB logic use RVT. Leakage and the SLVT share are reported after every
