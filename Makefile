@@ -44,6 +44,7 @@ ci:
 	$(MAKE) mutant-proofs
 	$(MAKE) extra-bench-mutant
 	$(MAKE) extra-bench-reset-mutant
+	$(MAKE) extra-bench-reset-seen-mutant
 	$(MAKE) ci-grade GRADE=1g15
 
 ci-function:

@@ -576,6 +576,12 @@ Register rules:
 * ``BRIDGE_STATUS.CORE_RESET_SEEN`` resets to 0 with ``presetn``. A write with bit 0
   set clears it, and it is set again in every cycle in which the bridge sees the core
   in reset.
+* ``BRIDGE_STATUS.CORE_IN_RESET`` shows the core's reset as the bridge sees it, through
+  a two-stage synchroniser on ``pclk``, so it follows the core a few ``pclk`` cycles
+  late. An APB reset clears that synchroniser, and after ``presetn`` rises it reads 0
+  for up to five ``pclk`` cycles (the APB reset synchroniser and then the bridge's own)
+  even while ``rst_n`` is still low. Firmware that needs the core's state after an APB
+  reset reads it again after that time.
 
 Violation log
 ~~~~~~~~~~~~~

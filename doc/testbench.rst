@@ -413,18 +413,67 @@ the reset of their side.
    * - Both resets swept over a transfer
      - The same sweeps with ``presetn`` as well, each step from a random state of
        registers, locks and traffic. CTRL, ``CMD_KEY_HI``, ``DEBUG_WDATA_LO`` and
-       ``TRACKER_STATUS`` read 0 afterwards and ``apb_irq`` is low.
+       ``TRACKER_STATUS`` read 0 afterwards and ``apb_irq`` is low. Once a
+       ``BRIDGE_STATUS`` read since ``presetn`` and since the last clear of
+       ``CORE_RESET_SEEN`` has shown ``CORE_IN_RESET`` = 1, every later read must show
+       ``CORE_RESET_SEEN`` = 1. The read that shows the level may still show the flag
+       clear, because the flag is a register set by that level. The bench applies this
+       rule to every ``BRIDGE_STATUS`` read of the run.
+   * - Core held past an APB reset
+     - Both resets fall together with traffic running, ``presetn`` ends at its minimum
+       length and ``rst_n`` is held 0 to 200 core cycles longer, in steps of 5 (41
+       steps). After the first read that shows ``CORE_IN_RESET`` = 1, firmware clears
+       ``CORE_RESET_SEEN`` once, and the rule above then requires the flag set again if a
+       later read still shows the level. The run fails if no step reads the level after
+       that clear.
 
-A seed runs about 750,000 cycles (880,000 at 870 ps), 606 core and 302 APB resets, in
-about 12 s. ``make extra-bench-reset`` runs it outside the sign-off, and ``make
-extra-bench-reset-mutant`` runs it on a copy of the register file whose core reset
-leaves ``CTRL.ENABLE`` set, and fails unless every seed fails. Both seeds fail on that
-copy at cycle 1,755::
+A seed runs about 770,000 cycles, 647 core and 343 APB resets (900,000 cycles, 696 and
+367 resets at 870 ps), in about 15 s. ``make extra-bench-reset`` runs it outside the
+sign-off. Two targets run it on a changed copy of the RTL and fail unless every seed
+fails:
 
-    ERROR at 1655.135 ns, cycle 1755: lane 1 ... write: first verdict after the core reset is retry/miss, expected retry/locked
+* ``make extra-bench-reset-mutant`` uses a register file whose core reset leaves
+  ``CTRL.ENABLE`` set. Both seeds fail on it at cycle 1,755::
 
-``CORE_RESET_SEEN`` is not checked after both resets together, because its value then
-depends on which synchroniser releases first.
+      ERROR at 1655.135 ns, cycle 1755: lane 1 ... write: first verdict after the core reset is retry/miss, expected retry/locked
+
+* ``make extra-bench-reset-seen-mutant`` uses a bridge that sets ``CORE_RESET_SEEN``
+  only at the rising edge of the core-in-reset level. Both seeds fail on it in the
+  held-core steps with this message alone, at 943 ps and at 870 ps. The first error of
+  seed 1 at 943 ps is::
+
+      ERROR at 710972.428 ns, cycle 753948: BRIDGE_STATUS reads 0x00000000, CORE_RESET_SEEN clear although an earlier read since its last clear showed CORE_IN_RESET
+
+The summary line of each sweep counts the steps in which a read showed
+``CORE_IN_RESET`` = 1, so the rule on ``CORE_RESET_SEEN`` had a later read to check. Over
+both seeds the counts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - 943 ps
+     - 870 ps
+   * - Core reset over a write or a read
+     - 101 to 103 of 150 or 151
+     - 110 to 112 of 163
+   * - Both resets over a write or a read
+     - 0
+     - 0
+   * - Core held past an APB reset
+     - 31 or 32 of 41, 18 or 19 read it again after the clear
+     - 30 of 41, 17 or 18 read it again after the clear
+
+When both resets end together, no read in those sweeps shows the level, because the core
+leaves reset before the APB side does. The rule has nothing to check there, and the
+bench does not check the value that ``CORE_RESET_SEEN`` then holds, because the
+specification does not order the two releases. The held-core steps cover the rule after
+both resets instead. In those steps the first read after ``presetn`` ends can show
+``CORE_IN_RESET`` as 0 while ``rst_n`` is still low, which ``doc/interface.rst``
+(Registers) allows for the first five ``pclk`` cycles. We saw it on both seeds and
+grades once ``rst_n`` was held 45 to 55 cycles or more. The bench reads ``BRIDGE_STATUS``
+again four ``pclk`` cycles after the first loop ends, because a core register access
+right after such a read can still be refused.
 
 Figures
 -------

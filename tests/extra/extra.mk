@@ -56,31 +56,54 @@ extra-bench-mutant: $(EXTRA_MUTANT)
 extra-bench-reset:
 	$(MAKE) --no-print-directory extra-bench EXTRA_BENCH_TOP=sohag_acu_reset_tb EXTRA_BENCH=$(BUILD)/extra_reset
 
-# RESET BENCH ON A MUTANT
-# A core reset that leaves CTRL.ENABLE set, so that the lanes answer before firmware has locked again. The
-# target fails unless the reset bench fails on every seed.
+# RESET BENCH ON MUTANTS
+# A mutant is a copy of one RTL file with one line replaced, and the copy stops if that line has moved. Its
+# target fails unless the reset bench fails on every seed. Each call names the mutant's variables by prefix.
+define reset_mutant_copy
+@mkdir -p $(@D)
+grep -c -F "$($(1)_FROM)" $< | grep -qx 1
+$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
+	open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))' \
+	$< $@ "$($(1)_FROM)" "$($(1)_TO)"
+grep -c -F "$($(1)_TO)" $@ | grep -qx 1
+endef
+
+define reset_mutant_run
+-$(MAKE) --no-print-directory extra-bench EXTRA_BENCH_TOP=sohag_acu_reset_tb EXTRA_BENCH=$($(1)_DIR) \
+	EXTRA_RTL_FILES="$(patsubst $(2),$($(1)),$(RTL_FILES))"
+status=0; \
+for seed in $(EXTRA_BENCH_SEEDS); do \
+	log=$($(1)_DIR)/seed$$seed.log; \
+	if [ ! -s $$log ] || ! grep -q '^run reset seed' $$log; then echo "seed $$seed: no run"; status=1; \
+	elif tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "seed $$seed: the mutant passed the reset bench"; status=1; \
+	else echo "seed $$seed: the mutant was caught"; fi; \
+done; \
+exit $$status
+endef
+
+# A core reset that leaves CTRL.ENABLE set, so that the lanes answer before firmware has locked again.
 RESET_MUTANT_DIR := $(BUILD)/extra_reset_mutant
 RESET_MUTANT := $(RESET_MUTANT_DIR)/acu_registers.sv
 RESET_MUTANT_FROM := ctrl <= 4'd0;
 RESET_MUTANT_TO := ctrl <= {3'd0, ctrl[0]};
 
 $(RESET_MUTANT): rtl/acu_registers.sv tests/extra/extra.mk
-	@mkdir -p $(@D)
-	grep -c -F "$(RESET_MUTANT_FROM)" $< | grep -qx 1
-	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
-		open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))' \
-		$< $@ "$(RESET_MUTANT_FROM)" "$(RESET_MUTANT_TO)"
-	grep -c -F "$(RESET_MUTANT_TO)" $@ | grep -qx 1
+	$(call reset_mutant_copy,RESET_MUTANT)
 
 .PHONY: extra-bench-reset-mutant
 extra-bench-reset-mutant: $(RESET_MUTANT)
-	-$(MAKE) --no-print-directory extra-bench EXTRA_BENCH_TOP=sohag_acu_reset_tb EXTRA_BENCH=$(RESET_MUTANT_DIR) \
-		EXTRA_RTL_FILES="$(patsubst rtl/acu_registers.sv,$(RESET_MUTANT),$(RTL_FILES))"
-	status=0; \
-	for seed in $(EXTRA_BENCH_SEEDS); do \
-		log=$(RESET_MUTANT_DIR)/seed$$seed.log; \
-		if [ ! -s $$log ] || ! grep -q '^run reset seed' $$log; then echo "seed $$seed: no run"; status=1; \
-		elif tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "seed $$seed: the mutant passed the reset bench"; status=1; \
-		else echo "seed $$seed: the mutant was caught"; fi; \
-	done; \
-	exit $$status
+	$(call reset_mutant_run,RESET_MUTANT,rtl/acu_registers.sv)
+
+# CORE_RESET_SEEN set only at the rising edge of the core-in-reset level, so a clear while the core stays in
+# reset is not undone. The dollar sign is escaped once for make and once for the shell.
+RESET_SEEN_MUTANT_DIR := $(BUILD)/extra_reset_seen_mutant
+RESET_SEEN_MUTANT := $(RESET_SEEN_MUTANT_DIR)/acu_apb_bridge.sv
+RESET_SEEN_MUTANT_FROM := end else if (core_reset_level) begin
+RESET_SEEN_MUTANT_TO := end else if (\$$rose(core_reset_level)) begin
+
+$(RESET_SEEN_MUTANT): rtl/acu_apb_bridge.sv tests/extra/extra.mk
+	$(call reset_mutant_copy,RESET_SEEN_MUTANT)
+
+.PHONY: extra-bench-reset-seen-mutant
+extra-bench-reset-seen-mutant: $(RESET_SEEN_MUTANT)
+	$(call reset_mutant_run,RESET_SEEN_MUTANT,rtl/acu_apb_bridge.sv)

@@ -177,6 +177,9 @@ module sohag_acu_reset_tb;
   int      locked_retries [LANES];
   longint  core_resets;
   longint  apb_resets;
+  bit      level_read;                       // CORE_IN_RESET read high since presetn and the last clear
+  bit      step_level_read;
+  bit      step_level_reread;                // CORE_IN_RESET read high again after a clear in the same reset
 
   // FIRMWARE VIEW AND TABLES
   int          enable_state;
@@ -222,6 +225,7 @@ module sohag_acu_reset_tb;
   int sweep_after_reset;
   int sweep_refused;
   int sweep_took_effect;
+  int sweep_level_read;
   longint sweep_first_offset;
   longint sweep_last_offset;
 
@@ -308,6 +312,9 @@ module sohag_acu_reset_tb;
     release_time = 0.0;
     core_resets = 0;
     apb_resets = 0;
+    level_read = 0;
+    step_level_read = 0;
+    step_level_reread = 0;
     enable_state = ENABLE_OFF;
     fill_busy = 0;
     fill_word = 64'd0;
@@ -639,7 +646,10 @@ module sohag_acu_reset_tb;
 
   always @(negedge rst_n) if (cycle > 0) core_reset_begins();
   always @(posedge rst_n) core_reset_ends();
-  always @(negedge presetn) if (cycle > 0) apb_resets++;
+  always @(negedge presetn) begin
+    level_read = 0;
+    if (cycle > 0) apb_resets++;
+  end
 
   // JUDGEMENT
   task automatic judge(request_t r, int outcome, longint edge_no);
@@ -806,6 +816,19 @@ module sohag_acu_reset_tb;
                      outcome_name(expected)));
   endtask
 
+  // BRIDGE STATUS RULE
+  // CORE_RESET_SEEN is a register set by the level that CORE_IN_RESET shows, so the read that first shows the
+  // level may still show the flag clear. Only the reads after it must show the flag set.
+  task automatic bridge_status_read(input logic [31:0] data);
+    if (level_read && data[0] !== 1'b1)
+      fail({$sformatf("BRIDGE_STATUS reads 0x%08h, CORE_RESET_SEEN clear although an earlier read", data),
+            " since its last clear showed CORE_IN_RESET"});
+    if (data[1] === 1'b1) begin
+      level_read = 1;
+      step_level_read = 1;
+    end
+  endtask
+
   // APB MASTER
   // The master shares presetn, so it starts nothing while presetn is low and drops a transfer that presetn cuts.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -819,6 +842,7 @@ module sohag_acu_reset_tb;
     #(1.0);
     transfer_start = $realtime;
     transfer_start_cycle = cycle;
+    if (write && address == A_BRIDGE_STATUS && wdata[0]) level_read = 0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -843,6 +867,7 @@ module sohag_acu_reset_tb;
           error = (apb_pslverr !== 1'b0);
           if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata)))
             fail($sformatf("APB transfer to 0x%03h ended with unknown pslverr or data", address));
+          if (!write && !error && address == A_BRIDGE_STATUS) bridge_status_read(rdata);
           break;
         end
         waited++;
@@ -965,17 +990,25 @@ module sohag_acu_reset_tb;
     page_lock.delete(longint'(page));
   endtask
 
-  // Reads BRIDGE_STATUS until the bridge no longer sees the core in reset, and returns the last value.
-  task automatic wait_core_out_of_reset(input string what, output logic [31:0] bridge);
+  // Reads BRIDGE_STATUS until the bridge no longer sees the core in reset, and returns the last value. With
+  // clear_in_reset, the first read that shows the core in reset is followed by a write that clears CORE_RESET_SEEN.
+  task automatic wait_core_out_of_reset(input string what, input bit clear_in_reset, output logic [31:0] bridge);
     int tries;
+    bit cleared;
     tries = 0;
+    cleared = 0;
     forever begin
       bit error;
       bit aborted;
       apb_transfer(0, A_BRIDGE_STATUS, 32'd0, bridge, error, aborted);
       if (error) fail($sformatf("%s: BRIDGE_STATUS read ended with pslverr", what));
       if (bridge[31:2] != 30'd0) fail($sformatf("%s: BRIDGE_STATUS reads 0x%08h", what, bridge));
+      if (cleared && bridge[1] === 1'b1) step_level_reread = 1;
       if (!error && bridge[1] == 1'b0 && !core_in_reset) break;
+      if (clear_in_reset && !cleared && bridge[1] === 1'b1) begin
+        apb_write(A_BRIDGE_STATUS, 32'h1);
+        cleared = 1;
+      end
       tries++;
       if (tries > 40) begin
         fail($sformatf("%s: CORE_IN_RESET still 1 after 40 reads", what));
@@ -1178,6 +1211,7 @@ module sohag_acu_reset_tb;
     @(posedge clk);
     #(DRIVE_NS);
     anchor = $realtime;
+    step_level_read = 0;
     fork
       begin
         bit error;
@@ -1220,8 +1254,9 @@ module sohag_acu_reset_tb;
     in_reset_from = fall_time + 2 * pclk_period + 3 * clk_period;
 
     // the swept transfer
-    wait_core_out_of_reset(what, bridge);
+    wait_core_out_of_reset(what, 0, bridge);
     if (!with_apb && bridge[0] !== 1'b1) fail({what, ": CORE_RESET_SEEN not set"});
+    if (step_level_read) sweep_level_read++;
     apb_read(A_CMD_KEY_LO, value);
     if (!swept_aborted && swept_done < fall_time) begin
       if (swept_error) fail({what, ": a transfer that ended before the reset was refused"});
@@ -1278,6 +1313,7 @@ module sohag_acu_reset_tb;
     sweep_after_reset = 0;
     sweep_refused = 0;
     sweep_took_effect = 0;
+    sweep_level_read = 0;
     gap_percent = 30;
     traffic_on = 1;
     sweep_step(with_apb, write_transfer, 0, 1, span);
@@ -1286,11 +1322,65 @@ module sohag_acu_reset_tb;
       realtime unused;
       sweep_step(with_apb, write_transfer, step, 0, unused);
     end
-    $display("%s%s", $sformatf("sweep %s over a %s: %0d steps, fall %0d to %0d cycles from its start, ",
-                               with_apb ? "both resets" : "core reset", write_transfer ? "write" : "read",
-                               last_step + 1, sweep_first_offset, sweep_last_offset),
-             $sformatf("%0d started in reset, %0d after it, %0d cut by presetn, %0d pslverr, %0d took effect",
-                       sweep_in_reset, sweep_after_reset, sweep_aborted, sweep_refused, sweep_took_effect));
+    $display("%s%s%s", $sformatf("sweep %s over a %s: %0d steps, fall %0d to %0d cycles from its start, ",
+                                 with_apb ? "both resets" : "core reset", write_transfer ? "write" : "read",
+                                 last_step + 1, sweep_first_offset, sweep_last_offset),
+             $sformatf("%0d started in reset, %0d after it, %0d cut by presetn, %0d pslverr, %0d took effect, ",
+                       sweep_in_reset, sweep_after_reset, sweep_aborted, sweep_refused, sweep_took_effect),
+             $sformatf("%0d read CORE_IN_RESET high", sweep_level_read));
+  endtask
+
+  // CORE HELD PAST AN APB RESET
+  // Both resets fall together and presetn ends at its minimum length, while rst_n is held a further 0 to 200
+  // core cycles. The bridge then sees the core in reset after its own reset, which the sweeps above do not reach
+  // because the core leaves reset first when both end together. Firmware clears CORE_RESET_SEEN while
+  // CORE_IN_RESET still reads 1.
+  task automatic core_held_sweep();
+    int last_hold;
+    int level_steps;
+    int reread_steps;
+    last_hold = 200;
+    level_steps = 0;
+    reread_steps = 0;
+    for (int hold = 0; hold <= last_hold; hold += 5) begin
+      logic [31:0] bridge;
+      string what;
+      what = $sformatf("both resets with rst_n held %0d cycles after presetn", hold);
+      clk_wait(rnd(10));
+      @(posedge clk);
+      #(DRIVE_NS);
+      step_level_read = 0;
+      step_level_reread = 0;
+      fork
+        begin
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          #((apb_reset_ns > core_reset_ns) ? apb_reset_ns : core_reset_ns);
+          presetn = 1'b1;
+          repeat (hold) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b1;
+        end
+        wait_core_out_of_reset(what, 1, bridge);
+      join
+
+      // The first reads after the APB reset can show CORE_IN_RESET low before the bridge has seen the held core,
+      // so a core register access may still be refused. Read again once the level has had time to pass.
+      repeat (4) @(posedge pclk);
+      wait_core_out_of_reset(what, 0, bridge);
+      if (step_level_read) level_steps++;
+      if (step_level_reread) reread_steps++;
+
+      expect_register(A_STATUS, 32'h1 << S_RESET_FLAG, 32'h1 << S_RESET_FLAG, {what, ": RESET_FLAG"});
+      apb_write(A_BRIDGE_STATUS, 32'h1);
+      apb_write(A_STATUS, 32'h1 << S_RESET_FLAG);
+      set_enable(1, 32'd0);
+    end
+    $display("%s%s", $sformatf("sweep rst_n held past presetn: %0d steps, held 0 to %0d cycles, ", last_hold / 5 + 1,
+                               last_hold),
+             $sformatf("%0d read CORE_IN_RESET high, %0d again after a clear", level_steps, reread_steps));
+    if (reread_steps == 0)
+      fail("no step read CORE_IN_RESET after a clear of CORE_RESET_SEEN, so the rule went unchecked");
   endtask
 
   // RUN
@@ -1308,6 +1398,7 @@ module sohag_acu_reset_tb;
     reset_sweep(0, 0);
     reset_sweep(1, 1);
     reset_sweep(1, 0);
+    core_held_sweep();
 
     traffic_on = 0;
     wait_quiet("end of run");

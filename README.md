@@ -126,8 +126,6 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
   both grades. The grid half of the supply check was made to fail only in its form before
   detailed placement, and it stops by the router's own error
   ([runs/flow_checks.rst](runs/flow_checks.rst)).
-- The reset bench does not check `CORE_RESET_SEEN` after both resets together, because
-  its value then depends on which synchroniser releases first.
 
 ## Building and testing
 
@@ -138,7 +136,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs, the QP bank bench on mutant 23 and the reset bench on its mutant; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
+| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs, the QP bank bench on mutant 23 and the reset bench on its two mutants; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
 | `make synth` | synthesis of the RTL at SS |
 | `make place` | floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make hold-report` | hold cells of the final layout by endpoint class |
@@ -148,6 +146,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make extra-bench-mutant` | the QP bank bench on a copy with mutant 23, which fails unless every seed fails ([runs/qp_bank_bench.rst](runs/qp_bank_bench.rst)) |
 | `make extra-bench-reset` | the reset bench on the RTL at the grade's clock: a core reset during a page transition, and resets swept over register transfers one core cycle at a time |
 | `make extra-bench-reset-mutant` | the reset bench on a copy whose core reset leaves `CTRL.ENABLE` set, which fails unless every seed fails |
+| `make extra-bench-reset-seen-mutant` | the reset bench on a copy of the bridge that sets `CORE_RESET_SEEN` only at the rising edge of the core-in-reset level, which fails unless every seed fails |
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views (`make handoff-check`) |
