@@ -171,7 +171,7 @@ that covers it.
        (``reset_n_early``). The DMA engines share ``rst_n`` or drop outstanding
        requests on it, as an integration rule.
      - ``+test=resets``, and the reset bench (``req_ready`` low from the second edge
-       after ``rst_n`` falls, at each of about 600 core resets a seed)
+       after ``rst_n`` falls, at each of about 650 core resets a seed)
    * - 20
      - Scan chains stitched by location before the clock tree stepped onto a later leaf
        clock (up to 52 ps) in 2,529 shift paths, which took 3,464 of 4,958 hold cells.

@@ -144,7 +144,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make log-probe` | the conflicts run on the RTL with a monitor on the violation log |
 | `make extra-bench` | the QP bank bench on the RTL at the grade's clock, seeds 1 and 2 (`EXTRA_BENCH_SEEDS` for others, `EXTRA_RTL_FILES` for a changed copy) |
 | `make extra-bench-mutant` | the QP bank bench on a copy with mutant 23, which fails unless every seed fails ([runs/qp_bank_bench.rst](runs/qp_bank_bench.rst)) |
-| `make extra-bench-reset` | the reset bench on the RTL at the grade's clock: a core reset during a page transition, and resets swept over register transfers one core cycle at a time |
+| `make extra-bench-reset` | the reset bench on the RTL at the grade's clock: a core reset during a page transition, resets swept over register transfers one core cycle at a time, and `rst_n` held past `presetn` |
 | `make extra-bench-reset-mutant` | the reset bench on a copy whose core reset leaves `CTRL.ENABLE` set, which fails unless every seed fails |
 | `make extra-bench-reset-seen-mutant` | the reset bench on a copy of the bridge that sets `CORE_RESET_SEEN` only at the rising edge of the core-in-reset level, which fails unless every seed fails |
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
