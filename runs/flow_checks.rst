@@ -9,10 +9,11 @@ flow run in ``build/flow`` (``build/1g15/flow`` with ``GRADE=1g15``) and on a co
 check passes on the first and stops with its message on the second. It reads a
 routed layout, so it runs outside CI.
 
-Run with the flow files of 1598be0 and the probes as committed beside this record, for each grade with the databases in
-``build/`` whose DEFs are byte for byte those of runs rel11f-106 and rel11f-1g15
-(``make -j2 flow-check-probes``, then the same with ``GRADE=1g15``; 102 s for both on
-4 threads a run). Both grades gave the same ten lines::
+Run on ac86880, after the flow scripts moved their shared procs into ``flow/common.tcl``,
+for each grade with the databases in ``build/`` whose DEFs are byte for byte those of
+runs rel11f-106 and rel11f-1g15 (``make -j2 flow-check-probes``, then the same with
+``GRADE=1g15``; 145 s for both on 4 threads a run, beside a whole sign-off run). The same
+ten probes had also failed as expected on e74c2a0, before that change. Both grades gave the same ten lines::
 
     setup.tcl: failed on an SDC naming the missing port apb_pstrb as expected
     setup_scenes.tcl: failed on a memory test mode SDC naming the missing port apb_pstrb as expected
