@@ -13,7 +13,8 @@ Run on ac86880, after the flow scripts moved their shared procs into ``flow/comm
 for each grade with the databases in ``build/`` whose DEFs are byte for byte those of
 runs rel11f-106 and rel11f-1g15 (``make -j2 flow-check-probes``, then the same with
 ``GRADE=1g15``; 145 s for both on 4 threads a run, beside a whole sign-off run). The same
-ten probes had also failed as expected on e74c2a0, before that change. Both grades gave the same ten lines::
+ten probes had also failed as expected on e74c2a0, before that change. Both grades gave
+the same ten lines::
 
     setup.tcl: failed on an SDC naming the missing port apb_pstrb as expected
     setup_scenes.tcl: failed on a memory test mode SDC naming the missing port apb_pstrb as expected
