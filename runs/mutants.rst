@@ -90,6 +90,13 @@ proof leaves unsettled counts as a survivor.
      - 20 of 20
      - none
 
+   * - rel11g-106, rel11g-1g15
+     - e603860
+     - locked, QP bank, reset with held-core steps
+     - 30 of 30
+     - 20 of 20
+     - none (locked bench alone 96.7% and 100%)
+
 The partial runs are ``signoff run ... --only bench,coverage,mutants`` (with lock and
 design for 83d6f80) on the working tree of that commit.
 

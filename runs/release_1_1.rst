@@ -7,14 +7,44 @@ runs were made one after the other in one fresh clone of 3f9d6c1, beside a copy 
 locked limits, with an empty ``build/``. Commits after 3f9d6c1 change documents and run
 records, and 9d35e58 adds the QP bank bench, which the sign-off runs beside the locked
 bench for the coverage and mutant checks (not at a release). Later commits add the
-mutant proofs, ``make signoff-all`` and the leakage budget in the own power check. No
-RTL, constraint or layout script has changed since.
+mutant proofs, ``make signoff-all``, the leakage budget in the own power check and the
+reset bench. No RTL or constraint has changed since. cfb2e7c moved the layout scripts'
+shared procs and library lists into ``flow/common.tcl`` and changed no layout (rel11g).
 
 The same sequence was made again on 511729c, which has the QP bank bench: runs
 rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
 ``build/``. Both grades' routed DEFs are byte for byte those of rel11b, and every
-recorded figure is equal. The sections below give rel11f, rel11e and rel11d first, then
-rel11c and rel11b.
+recorded figure is equal. The sections below give rel11g, rel11f, rel11e and rel11d
+first, then rel11c and rel11b.
+
+rel11g on e603860, with the shared flow procs and the held-core reset steps
+----------------------------------------------------------------------------
+
+e603860 has the layout scripts' shared procs in ``flow/common.tcl`` (cfb2e7c) and the
+reset bench's check of ``CORE_RESET_SEEN`` with its 41 held-core steps (e603860), which
+the sign-off runs through ``[[extra_bench]]``. Its ``make signoff-all`` in a fresh clone
+with an empty ``build/`` took 1 hour 49 minutes, exit status 0, while CI ran beside it.
+Both grades' routed DEFs, placed DEFs, hold cell reports and root gate reports are byte
+for byte those of rel11f. Both grades gave SIGNOFF PASS with 29 checks passed and the
+record check passed against ``runs/signoff.csv``. The own checks, the hand-off read-back
+and the mutant proofs passed with the figures of rel11f::
+
+    PASS  mutants      2 of 2 items passed, 974 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    PASS  mutants      2 of 2 items passed, 872 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    [build/held_kind_prove] DONE (PASS, rc=0)
+
+The mutant check caught 30 of 30 and 20 of 20 in both grades (96.7% and 100% by the locked
+bench alone). The hand-off SDC files of both grades differ from rel11f's only in the order
+of two pairs of ``set_timing_derate`` lines for the macros, and sorted they are equal.
+The script does not fix that order: the same ``flow/write_sdc.tcl`` wrote the lines in
+rel11f's order in a trial run of the 1.06 GHz grade in another folder. CI on e603860,
+from a fresh clone with an empty home folder, passed in 915 s beside the sign-off run.
 
 rel11f on 8a5dd20, after the comment changes
 --------------------------------------------
@@ -389,7 +419,7 @@ recorded ``runs/signoff.csv`` and allows nothing open::
     SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 head-106, the 1.06 GHz grade with the QP bank bench
---------------------------------------------------
+---------------------------------------------------
 
 ``make signoff`` (without ``--record``) in a fresh clone of c463491 with an empty
 ``build/``, 53 minutes. The layout and every timing and power figure equal rel11b-106,

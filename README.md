@@ -17,10 +17,11 @@ picoseconds.
 
 Both grades are signed off (SIGNOFF PASS) as release 1.1 on 3f9d6c1, from whole and
 `--release` runs in one fresh clone with an empty `build/`
-([runs/release_1_1.rst](runs/release_1_1.rst)). The latest whole rebuilds, `make
-signoff-all` on 83d6f80 (runs rel11e-106 and rel11e-1g15, with the reset bench added to
-the sign-off) and on 8a5dd20 (runs rel11f-106 and rel11f-1g15), passed for both grades,
-and their routed layouts are byte for byte those of the release. Release 1.1 takes two changes beside the grade's build. The violation
+([runs/release_1_1.rst](runs/release_1_1.rst)). The latest whole rebuild, `make
+signoff-all` on e603860 (runs rel11g-106 and rel11g-1g15, with the layout scripts' shared
+procs in one file and the reset bench's held-core steps), passed for both grades, and its
+routed layouts are byte for byte those of the release. Release 1.1 takes two changes
+beside the grade's build. The violation
 log takes access-control denies ahead of malformed requests in the same cycle, which the
 bench's conflicts run needs at 870 ps. Each scan chain starts on its earliest clock
 leaf, because chain heads count as port registers and had stood up to 50 ps above their
@@ -30,14 +31,14 @@ mean ([runs/log_priority.rst](runs/log_priority.rst)).
 
 Timing and power are at SS (0.63 V, 100 C) with extracted parasitics unless a row says
 otherwise. Figures that rest on the SRAM macros use their single typical view and are
-estimates. The figures are from runs rel11f-106 and rel11f-1g15 on 8a5dd20
+estimates. The figures are from runs rel11g-106 and rel11g-1g15 on e603860
 ([runs/release_1_1.rst](runs/release_1_1.rst)), measured by the sign-off command or, where
 the Source column says so, by the project's checks on the run's layout. Every figure
-equals runs rel11c, rel11d and rel11e, and all but the mutant counts equal the release run
+equals runs rel11c to rel11f, and all but the mutant counts equal the release run
 rel11b. Whole runs count the extra benches in the mutant check. The release runs' mutant
 counts, which count the locked bench alone, are from 511729c.
 
-| Target | Limit | 1.06 GHz, rel11f-106 | 1.15 GHz, rel11f-1g15 | Source | State |
+| Target | Limit | 1.06 GHz, rel11g-106 | 1.15 GHz, rel11g-1g15 | Source | State |
 |---|---|---|---|---|---|
 | Core clock, setup | 943 or 870 ps, every mode, SS and FF | +23.3 ps (func), +24.5 ps (mbist) | +24.4 ps (func), +23.6 ps (mbist) | sign-off | met, met |
 | Hold | every mode, FF and SS | +10.9 ps (func and shift at FF) | +10.2 ps (every mode at FF) | sign-off | met, met |
