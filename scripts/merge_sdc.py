@@ -8,6 +8,7 @@ from pathlib import Path
 PORT_DELAY = re.compile(r"^set_(input|output)_delay (-?[0-9.]+) (.*) -(min|max) ")
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{([^}]*)\}\]")
 LIBRARY = re.compile(r"^(set_driving_cell) -library \S+")
+CELL_DERATE = re.compile(r"^set_timing_derate .*\[get_lib_cells ")
 
 
 def read_lines(path):
@@ -54,6 +55,20 @@ def shifted(slow_line, fast_line, arrivals, number):
     return slow_line[:match.start(2)] + f"{delay:.4f}" + slow_line[match.end(2):]
 
 
+def sorted_derates(lines):
+    """Each run of library cell derates in a fixed order, since the timer's order changed with the build folder."""
+    result = []
+    derates = []
+    for line in lines + [""]:
+        if CELL_DERATE.match(line):
+            derates.append(line)
+            continue
+        result.extend(sorted(derates))
+        derates = []
+        result.append(line)
+    return result[:-1]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", type=Path, required=True, help="SDC written at the setup corner")
@@ -91,7 +106,7 @@ def main():
         else:
             joined.append(slow_line)
 
-    args.out.write_text("\n".join(joined) + "\n")
+    args.out.write_text("\n".join(sorted_derates(joined)) + "\n")
     return 0
 
 

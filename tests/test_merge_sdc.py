@@ -49,6 +49,18 @@ def test_lines_in_another_order_are_accepted(tmp_path):
     assert (tmp_path / "out.sdc").read_text().count("set_timing_derate") == 2
 
 
+def test_derates_come_out_in_one_order(tmp_path):
+    outputs = []
+    for slow in (SLOW, SLOW.replace("{ram_a/ram_a}", "{ram_c/ram_c}").replace("{ram_b/ram_b}", "{ram_a/ram_a}")
+                 .replace("{ram_c/ram_c}", "{ram_b/ram_b}")):
+        result = run(tmp_path, slow, FAST)
+        assert result.returncode == 0, result.stderr
+        outputs.append((tmp_path / "out.sdc").read_text())
+    assert outputs[0] == outputs[1]
+    lines = outputs[0].splitlines()
+    assert lines[3].endswith("{ram_a/ram_a}]") and lines[4].endswith("{ram_b/ram_b}]")
+
+
 def test_a_line_that_differs_fails(tmp_path):
     result = run(tmp_path, SLOW, FAST.replace("-early 0.9000 [get_lib_cells {ram_a", "-early 0.8000 [get_lib_cells {ram_a"))
     assert result.returncode != 0
