@@ -4,8 +4,9 @@ Design review
 The specification was reviewed before design work by working concrete cases through it,
 and findings 15 to 19 came from a later reading of it. Findings 20 to 23 came from the
 closure runs and the bench work that followed them. Findings 24 to 26 came from a review
-of the plan for the 1.15 GHz grade, before its first run, finding 27 from that run and
-finding 28 from the layout built with the fix for 27.
+of the plan for the 1.15 GHz grade, before its first run, finding 27 from that run,
+finding 28 from the layout built with the fix for 27, and finding 29 from the reset
+bench.
 Each row gives the failing case, the fix (in the specification, ``doc/plan.rst`` and
 ``doc/interface.rst``, or for the later rows in the flow or the bench) and the test or run
 that covers it.
@@ -246,3 +247,14 @@ that covers it.
      - Head and tail both from the chain's earliest leaf (``flow/scan_order.tcl``), the
        clocks of both in ``build/flow/reports/scan_order.txt``.
      - Sign-off port register skew of both grades, ``runs/log_priority.rst``
+   * - 29
+     - After an APB reset with ``rst_n`` still low, ``BRIDGE_STATUS`` read
+       ``CORE_IN_RESET`` as 0, because the bridge's synchroniser starts again from 0.
+       The specification said only that the bit is high while the core is in reset, so
+       firmware could take the core as running.
+     - minor
+     - The specification gives the latency: up to five ``pclk`` cycles after
+       ``presetn`` rises (``doc/interface.rst``, Registers). No design change.
+     - The reset bench's held-core steps, which require the bit set in every read that
+       starts five ``pclk`` cycles or more after ``presetn`` rises while ``rst_n`` is
+       low, and check ``CORE_RESET_SEEN`` after a clear while the core is in reset

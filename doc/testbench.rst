@@ -424,8 +424,10 @@ the reset of their side.
        length and ``rst_n`` is held 0 to 200 core cycles longer, in steps of 5 (41
        steps). After the first read that shows ``CORE_IN_RESET`` = 1, firmware clears
        ``CORE_RESET_SEEN`` once, and the rule above then requires the flag set again if a
-       later read still shows the level. The run fails if no step reads the level after
-       that clear.
+       later read still shows the level. A read whose setup phase starts five ``pclk``
+       periods or more after ``presetn`` rose, with ``rst_n`` still low when its data is
+       taken, must show ``CORE_IN_RESET`` = 1. The run fails if no step reads the level
+       after the clear, or if no read falls under that bound.
 
 A seed runs about 770,000 cycles, 647 core and 343 APB resets (900,000 cycles, 696 and
 367 resets at 870 ps), in about 15 s. ``make extra-bench-reset`` runs it outside the
@@ -433,7 +435,8 @@ sign-off. Two targets run it on a changed copy of the RTL and fail unless every 
 fails:
 
 * ``make extra-bench-reset-mutant`` uses a register file whose core reset leaves
-  ``CTRL.ENABLE`` set. Both seeds fail on it at cycle 1,755::
+  ``CTRL.ENABLE`` set. Both seeds fail on it, at cycles 1,755 and 1,756. The first
+  error of seed 1 is::
 
       ERROR at 1655.135 ns, cycle 1755: lane 1 ... write: first verdict after the core reset is retry/miss, expected retry/locked
 
@@ -442,7 +445,7 @@ fails:
   held-core steps with this message alone, at 943 ps and at 870 ps. The first error of
   seed 1 at 943 ps is::
 
-      ERROR at 710972.428 ns, cycle 753948: BRIDGE_STATUS reads 0x00000000, CORE_RESET_SEEN clear although an earlier read since its last clear showed CORE_IN_RESET
+      ERROR at 712172.428 ns, cycle 755220: BRIDGE_STATUS reads 0x00000000, CORE_RESET_SEEN clear although an earlier read since its last clear showed CORE_IN_RESET
 
 The summary line of each sweep counts the steps in which a read showed
 ``CORE_IN_RESET`` = 1, so the rule on ``CORE_RESET_SEEN`` had a later read to check. Over
@@ -461,19 +464,38 @@ both seeds the counts are:
      - 0
      - 0
    * - Core held past an APB reset
-     - 31 or 32 of 41, 18 or 19 read it again after the clear
-     - 30 of 41, 17 or 18 read it again after the clear
+     - 30 or 31 of 41, 15 read it again after the clear, 46 reads under the bound
+     - 30 of 41, 14 read it again after the clear, 38 or 41 reads under the bound
 
 When both resets end together, no read in those sweeps shows the level, because the core
 leaves reset before the APB side does. The rule has nothing to check there, and the
 bench does not check the value that ``CORE_RESET_SEEN`` then holds, because the
 specification does not order the two releases. The held-core steps cover the rule after
-both resets instead. In those steps the first read after ``presetn`` ends can show
-``CORE_IN_RESET`` as 0 while ``rst_n`` is still low, which ``doc/interface.rst``
-(Registers) allows for the first five ``pclk`` cycles. We saw it on both seeds and
-grades once ``rst_n`` was held 45 to 55 cycles or more. The bench reads ``BRIDGE_STATUS``
-again four ``pclk`` cycles after the first loop ends, because a core register access
-right after such a read can still be refused.
+both resets instead. The interface lets ``CORE_IN_RESET`` read 0 for up to five ``pclk``
+cycles after ``presetn`` rises, even while ``rst_n`` is still low, and the bench asks
+nothing of reads in that window. We measure the bound to the start of the setup phase
+because the bridge may latch the data at the first edge of the access phase, so a
+design that meets the bound cannot fail it. The bridge also follows the core a few
+``pclk`` cycles late, which we take as three ``pclk`` cycles and three core cycles, and
+the core must have been in reset that long before the read. In the held steps this
+always holds, because ``rst_n`` falls with ``presetn``.
+
+A read started in the first cycle after ``presetn`` waits until the bridge leaves its
+own reset, and its setup phase is too early for the bound. Every other step (holds of
+5, 15 and so on) therefore makes its first read at the first ``pclk`` edge five cycles
+after ``presetn`` rose, the earliest read that the bound covers, and the other steps
+keep the read in the first cycle. The bench reads ``BRIDGE_STATUS`` again four ``pclk``
+cycles after the first loop ends, because a core register access right after a read
+that showed 0 can still be refused.
+
+We checked that the bound acts on two copies of the RTL made once, outside the make
+targets. A bridge with a third synchroniser stage for the core's reset failed both
+seeds at 943 ps with two and three errors, only in steps whose first read starts just
+past the bound. An APB reset synchroniser with three more release stages failed both
+seeds with twelve errors each. Every error was the bound's own message, and no other
+check failed. The first error of seed 1 on the bridge copy is::
+
+    ERROR at 708962.428 ns, cycle 751816: BRIDGE_STATUS reads 0x00000000 in a read started 5.1 pclk cycles after presetn rose, CORE_IN_RESET clear with rst_n still low
 
 Figures
 -------

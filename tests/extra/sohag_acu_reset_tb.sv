@@ -180,6 +180,9 @@ module sohag_acu_reset_tb;
   bit      level_read;                       // CORE_IN_RESET read high since presetn and the last clear
   bit      step_level_read;
   bit      step_level_reread;                // CORE_IN_RESET read high again after a clear in the same reset
+  realtime presetn_rise_time;
+  bit      held_core_steps;
+  int      held_reads_checked;               // reads bound to show CORE_IN_RESET after an APB reset
 
   // FIRMWARE VIEW AND TABLES
   int          enable_state;
@@ -315,6 +318,9 @@ module sohag_acu_reset_tb;
     level_read = 0;
     step_level_read = 0;
     step_level_reread = 0;
+    presetn_rise_time = 0.0;
+    held_core_steps = 0;
+    held_reads_checked = 0;
     enable_state = ENABLE_OFF;
     fill_busy = 0;
     fill_word = 64'd0;
@@ -650,6 +656,7 @@ module sohag_acu_reset_tb;
     level_read = 0;
     if (cycle > 0) apb_resets++;
   end
+  always @(posedge presetn) presetn_rise_time = $realtime;
 
   // JUDGEMENT
   task automatic judge(request_t r, int outcome, longint edge_no);
@@ -829,6 +836,22 @@ module sohag_acu_reset_tb;
     end
   endtask
 
+  // CORE IN RESET AFTER AN APB RESET
+  // The bound runs to the start of the setup phase, because the bridge may latch the data at any edge of the
+  // transfer. The bridge follows the core a few pclk cycles late, taken here as three pclk cycles plus three core
+  // cycles for the core's own synchroniser, so the core must also have been in reset that long before.
+  task automatic held_core_read(input logic [31:0] data);
+    realtime bound_from;
+    bound_from = presetn_rise_time + 5 * pclk_period;
+    if (fall_time + 3 * pclk_period + 3 * clk_period > bound_from)
+      bound_from = fall_time + 3 * pclk_period + 3 * clk_period;
+    if (!held_core_steps || rst_n !== 1'b0 || transfer_start < bound_from) return;
+    held_reads_checked++;
+    if (data[1] !== 1'b1)
+      fail($sformatf("BRIDGE_STATUS reads 0x%08h in a read started %0.1f pclk cycles after presetn rose, %s", data,
+                     (transfer_start - presetn_rise_time) / pclk_period, "CORE_IN_RESET clear with rst_n still low"));
+  endtask
+
   // APB MASTER
   // The master shares presetn, so it starts nothing while presetn is low and drops a transfer that presetn cuts.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -867,7 +890,10 @@ module sohag_acu_reset_tb;
           error = (apb_pslverr !== 1'b0);
           if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata)))
             fail($sformatf("APB transfer to 0x%03h ended with unknown pslverr or data", address));
-          if (!write && !error && address == A_BRIDGE_STATUS) bridge_status_read(rdata);
+          if (!write && !error && address == A_BRIDGE_STATUS) begin
+            bridge_status_read(rdata);
+            held_core_read(rdata);
+          end
           break;
         end
         waited++;
@@ -1342,6 +1368,8 @@ module sohag_acu_reset_tb;
     last_hold = 200;
     level_steps = 0;
     reread_steps = 0;
+    held_reads_checked = 0;
+    held_core_steps = 1;
     for (int hold = 0; hold <= last_hold; hold += 5) begin
       logic [31:0] bridge;
       string what;
@@ -1361,7 +1389,17 @@ module sohag_acu_reset_tb;
           #(DRIVE_NS);
           rst_n = 1'b1;
         end
-        wait_core_out_of_reset(what, 1, bridge);
+        begin
+          // Every other step waits for the first pclk edge five cycles after presetn rose, the earliest read that
+          // the bound covers. A read from the first cycle after presetn waits for the bridge to leave its reset and
+          // can hold the bus past that edge.
+          if (hold % 10 == 5) begin
+            @(posedge presetn);
+            #(5 * pclk_period - 1.0);
+            apb_read(A_BRIDGE_STATUS, bridge);
+          end
+          wait_core_out_of_reset(what, 1, bridge);
+        end
       join
 
       // The first reads after the APB reset can show CORE_IN_RESET low before the bridge has seen the held core,
@@ -1376,11 +1414,15 @@ module sohag_acu_reset_tb;
       apb_write(A_STATUS, 32'h1 << S_RESET_FLAG);
       set_enable(1, 32'd0);
     end
-    $display("%s%s", $sformatf("sweep rst_n held past presetn: %0d steps, held 0 to %0d cycles, ", last_hold / 5 + 1,
-                               last_hold),
-             $sformatf("%0d read CORE_IN_RESET high, %0d again after a clear", level_steps, reread_steps));
+    held_core_steps = 0;
+    $display("%s%s%s", $sformatf("sweep rst_n held past presetn: %0d steps, held 0 to %0d cycles, ", last_hold / 5 + 1,
+                                 last_hold),
+             $sformatf("%0d read CORE_IN_RESET high, %0d again after a clear, ", level_steps, reread_steps),
+             $sformatf("%0d reads bound to show it", held_reads_checked));
     if (reread_steps == 0)
       fail("no step read CORE_IN_RESET after a clear of CORE_RESET_SEEN, so the rule went unchecked");
+    if (held_reads_checked == 0)
+      fail("no read came five pclk cycles after presetn with rst_n still low, so the bound went unchecked");
   endtask
 
   // RUN
