@@ -113,7 +113,15 @@ handoff-check:
 	status=0; \
 	$(PYTHON) tests/handoff/check_sdc.py --handoff $(HANDOFF) --source-name $(GRADE_NAME) --out $(HANDOFF_CHECK)/sdc || status=1; \
 	$(PYTHON) tests/handoff/read_views.py --handoff $(HANDOFF) --design-json $(DESIGN_JSON) --out $(HANDOFF_CHECK)/views || status=1; \
+	$(PYTHON) tests/handoff/read_gds.py --gds $(HANDOFF)/$(FLOW_DESIGN).gds --lef $(HANDOFF)/$(FLOW_DESIGN).lef \
+		--design-json $(DESIGN_JSON) --out $(HANDOFF_CHECK)/gds || status=1; \
 	exit $$status
+
+# Bad copies of the hand-off GDS, each of which the GDS read-back must fail (about 8 minutes).
+.PHONY: handoff-gds-probe
+handoff-gds-probe:
+	$(PYTHON) tests/probes/handoff_gds.py --gds $(HANDOFF)/$(FLOW_DESIGN).gds --lef $(HANDOFF)/$(FLOW_DESIGN).lef \
+		--design-json $(DESIGN_JSON) --out $(BUILD)/probes/handoff_gds
 
 ci-early: $(FLOW_RESULTS)/2_1_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/2_1_gpl.def --out $(CI_OUT)/early
