@@ -231,13 +231,65 @@ fresh clone) built and read the views of the release layout. Every line passed::
 The slacks in the first lines come from the router's extraction, which the views carry.
 Sign-off's own extraction of the same layout gave +50.4 ps of setup and +11.7 ps of hold.
 
+GDS read-back
+-------------
+
+``tests/handoff/read_gds.py`` reads the hand-off GDS with KLayout's Python
+module and compares it with the hand-off abstract: one top cell named as the block, the die
+outline (layer 235/0) equal to the abstract's size at the origin, no shape outside it, each
+signal pin's box on its metal's pin layer (datatype 251) with a label of the pin's name
+(datatype 2) inside it, drawn metal under every supply pin shape of the abstract, and a
+layout for every cell placed in the top except the SRAM macros, which the chip adds.
+``make handoff-check`` runs it after the views' read-back, so ``make signoff`` runs it too.
+It was run first, with the commit that added it, on the hand-off folders of the whole run
+rel11h (39ed227, ``runs/release_1_1.rst``). The 1.06 GHz grade, in 57 s::
+
+    abstract read            pass  macro sohag_acu, 764 signal and 2 supply pins
+    stream read              pass  248 cells, database unit 0.00025 um
+    top cell                 pass  top cells sohag_acu, abstract sohag_acu
+    die outline              pass  1 outline shapes, (0,0;214.056,133.92); abstract 214.056 x 133.920 um
+    shapes inside the die    pass  extent (0,0;214.056,133.92)
+    signal pin shapes        pass  764 of 764 pins have their abstract's box
+    signal pin labels        pass  764 of 764 pins labelled inside their box
+    supply pin VDD           pass  7037 shapes on M1 M2 M3 M5 M6 M7 M8 M9, 0 not covered by drawn metal
+    supply pin VSS           pass  7103 shapes on M1 M2 M3 M5 M6 M7 M8 M9, 0 not covered by drawn metal
+    cells with a layout      pass  388554 cell instances of 228 cells, 780289 vias; without layout:
+                                   fakeram7_256x32 x4, fakeram_256x64 x8 (SRAM macros ...)
+    PASS
+
+The 1.15 GHz grade, in 88 s, gave the same lines but for the cell counts::
+
+    stream read              pass  269 cells, database unit 0.00025 um
+    cells with a layout      pass  387299 cell instances of 249 cells, 798411 vias; without layout:
+                                   fakeram7_256x32 x4, fakeram_256x64 x8 (SRAM macros ...)
+    PASS
+
+``make handoff-gds-probe`` (``tests/probes/handoff_gds.py``) writes six copies of the hand-off
+GDS, each with one fault, and runs the read-back on each. It fails unless the original passes
+and each copy fails on its own item. On the 1.06 GHz layout above (461 s)::
+
+    original               passes  PASS
+    top renamed            fails  FAIL: top cell
+    pin shape moved        fails  FAIL: shapes inside the die, signal pin shapes
+    label renamed          fails  FAIL: signal pin labels
+    outline shrunk         fails  FAIL: die outline
+    supply strap removed   fails  FAIL: supply pin VDD
+    cell layout cleared    fails  FAIL: cells with a layout
+    7 of 7 as expected
+
+The small top is now also timed with the TT view, for setup and hold, where
+it had been read but not timed. On the 1.06 GHz views of rel11h (``make handoff-check``,
+352 s, PASS): setup 170.4 ps at SS and 269.9 ps at TT, hold 102.9 ps at TT and 76.3 ps at FF,
+the worst over the 14 block pins that the top reads.
+
 What was not checked
 --------------------
 
-* The GDS was copied and hashed only. DRC and LVS belong to the sign-off run.
+* The GDS is read against the abstract only: the read-back does not compare its routing with
+  the DEF or the netlist, and DRC and LVS belong to the sign-off run. The SRAM macros stay
+  empty cells.
 * The generated SDCs were compared at SS for setup and at FF for hold. At TT, and for hold at SS
   or setup at FF, their reference registers differ from the committed constraints' choice by up to
   2 ps of arrival. Those cases were not compared.
 * The SPEF is the router's extraction. Sign-off extracts again, and on this layout it found 34.6 ps
   of func setup slack at SS and 9.8 ps of hold slack at FF, against 24.4 ps and 8.0 ps here.
-* The TT view was read but not timed in the top.

@@ -11,7 +11,7 @@ from pathlib import Path
 
 HERE = Path(__file__).parent
 CORNERS = ["ss", "tt", "ff"]
-TOP_CHECKS = [("ss", "max"), ("ff", "min")]
+TOP_CHECKS = [("ss", "max"), ("tt", "max"), ("tt", "min"), ("ff", "min")]
 KNOWN_WARNINGS = {"STA-1212"}  # the ASAP7 cell libraries' timing groups on output pins
 
 
@@ -123,7 +123,7 @@ def main():
     # BLACK BOX IN A TOP
     outputs = {}
     for corner, side in TOP_CHECKS:
-        top, errors, warnings = session("sta", "top_timing.tcl", args.out / f"top_{corner}.txt",
+        top, errors, warnings = session("sta", "top_timing.tcl", args.out / f"top_{corner}_{side}.txt",
                                         {"CHECK_CORNER": corner, "CHECK_SIDE": side,
                                          "CHECK_LIBERTY": str(args.handoff / f"{args.design}_{corner}.lib")}, args.timeout)
         messages(f"top {corner}", errors, warnings)

@@ -122,7 +122,9 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
   paths in the 1.06 GHz grade and 1,400 in the 1.15 GHz grade, and the hold cells on
   `req_valid[2]` and `walk_fill_data[63]` set the worst setup paths.
 - The hand-off read-back times a small top from the Liberty views, not the full chip, and
-  checks the GDS only by its checksum.
+  reads the GDS against the abstract only (top cell, outline, pins, supply shapes, cell
+  layouts), not against the DEF or the netlist
+  ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - `make flow-check-probes` shows ten checks of the layout flow stopping on a bad input in
   both grades. The grid half of the supply check was made to fail only in its form before
   detailed placement, and it stops by the router's own error
@@ -150,11 +152,12 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make extra-bench-reset-seen-mutant` | the reset bench on a copy of the bridge that sets `CORE_RESET_SEEN` only at the rising edge of the core-in-reset level, which fails unless every seed fails |
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
-| `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views (`make handoff-check`) |
+| `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views and the GDS (`make handoff-check`) |
 | `make signoff-all` | every result from the committed files: `make signoff` for the 1.06 GHz grade, then for the 1.15 GHz grade, then `make mutant-proofs`; each part runs even if an earlier one fails |
 | `make ir-map` | a picture of the static IR drop of both rails from the last whole run into `runs/` |
 | `make unit-cells` | standard cells by unit after synthesis into `runs/unit_cells_table.rst` |
 | `make flow-check-probes` | each check of the layout flow run on a copy with one fault, which it must stop on ([runs/flow_checks.rst](runs/flow_checks.rst)) |
+| `make handoff-gds-probe` | six bad copies of the hand-off GDS, each of which the GDS read-back must fail ([runs/handoff_views.rst](runs/handoff_views.rst)) |
 | `make worst-paths` | excerpts of the worst paths of the last whole run into `runs/` |
 | `make mutant-proofs` | the proofs that mutants 4 and 104 change no output, and a control copy that the second proof must fail |
 | `python3 -m pytest tests` | reference model and check-script tests |
