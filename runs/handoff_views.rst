@@ -277,6 +277,9 @@ and each copy fails on its own item. On the 1.06 GHz layout above (461 s)::
     cell layout cleared    fails  FAIL: cells with a layout
     7 of 7 as expected
 
+On the 1.15 GHz layout (``make handoff-gds-probe GRADE=1g15``, 515 s beside the sign-off run)
+the same seven lines came out.
+
 The small top is now also timed with the TT view, for setup and hold, where
 it had been read but not timed. On the 1.06 GHz views of rel11h (``make handoff-check``,
 352 s, PASS): setup 170.4 ps at SS and 269.9 ps at TT, hold 102.9 ps at TT and 76.3 ps at FF,
