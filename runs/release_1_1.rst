@@ -14,8 +14,44 @@ shared procs and library lists into ``flow/common.tcl`` and changed no layout (r
 The same sequence was made again on 511729c, which has the QP bank bench: runs
 rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
 ``build/``. Both grades' routed DEFs are byte for byte those of rel11b, and every
-recorded figure is equal. The sections below give rel11g, rel11f, rel11e and rel11d
-first, then rel11c and rel11b.
+recorded figure is equal. The sections below give rel11h, rel11g, rel11f, rel11e and
+rel11d first, then rel11c and rel11b.
+
+rel11h on 39ed227, with sorted hand-off derates and the CORE_IN_RESET bound
+---------------------------------------------------------------------------
+
+39ed227 adds to e603860 the sorted order of the macro derates in the hand-off SDCs
+(f72597c) and the reset bench's check of the ``CORE_IN_RESET`` bound (e873612), and
+changes no RTL, constraint or layout script. Its ``make signoff-all`` in a fresh clone with
+an empty ``build/`` took 1 hour 44 minutes (6,243 s), exit status 0. CI ran beside it for
+its first 12 minutes, and the GDS read-back and its probe (``runs/handoff_views.rst``)
+beside its second half. Both grades gave SIGNOFF PASS with 29 checks passed and the record
+check passed against ``runs/signoff.csv``; the own checks, hold cell and root gate
+reports, the hand-off read-back and the mutant proofs passed with the figures of rel11g::
+
+    PASS  mutants      2 of 2 items passed, 782 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    PASS  mutants      2 of 2 items passed, 991 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    SBY 14:39:40 [build/held_kind_prove] DONE (PASS, rc=0)
+
+The mutant check caught 30 of 30 and 20 of 20 in the 1.06 GHz grade. In the 1.15 GHz grade
+it caught 30 of 30 and 19 of 20 in control: its proof left mutant 104 unsettled, which
+counts as a survivor (95%, against 70%), as in earlier runs listed in
+``runs/mutants.rst``; ``make mutant-proofs`` in the same run proved it changes no output
+of the miss unit. The earlier layouts were no longer on disk, so the routed DEFs were not
+compared byte for byte with rel11g's; every figure of the record, the own checks, the hold
+cell counts (3,243 and 2,711) and the root gate slacks equals rel11g's. Their SHA-256, for
+later runs::
+
+    build/flow/6_final.def        cd20e2ed5691abf3ff1f8e21723e3ff15fa2d5f8dafb2c8b4391496d1a85ae67
+    build/1g15/flow/6_final.def   f1276a54d1e50b320133e39c42121b7f7db8d479d6687d749d4ff1f5647bc25b
+
+CI on 39ed227, from a fresh clone with an empty home folder, passed in 745 s.
 
 rel11g on e603860, with the shared flow procs and the held-core reset steps
 ----------------------------------------------------------------------------
