@@ -111,6 +111,13 @@ proof leaves unsettled counts as a survivor.
      - 19 of 20
      - 104 unsettled (locked bench alone 96.7% and 95%)
 
+   * - rel11i-106, rel11i-1g15
+     - bed2477
+     - locked, QP bank, reset with held-core steps and the CORE_IN_RESET bound
+     - 30 of 30
+     - 19 of 20
+     - 104 unsettled (locked bench alone 96.7% and 95%)
+
 The partial runs are ``signoff run ... --only bench,coverage,mutants`` (with lock and
 design for 83d6f80) on the working tree of that commit.
 
@@ -153,7 +160,7 @@ Mutants 4 and 104
 -----------------
 
 The check's own proof settled neither in rel11b-1g15, not 104 in head-106, the
-partial run of the 1.15 GHz grade on 9d35e58, both release runs and rel11h-1g15, and
-both in rel11b-106, rel11c and rel11d. ``make mutant-proofs`` proves that neither changes an
+partial run of the 1.15 GHz grade on 9d35e58, both release runs, rel11h-1g15 and both
+grades of rel11i, and both in rel11b-106, rel11c and rel11d. ``make mutant-proofs`` proves that neither changes an
 output (``doc/testbench.rst``, Mutants without an effect). Neither the QP bank bench
 nor the reset bench catches them, since there is nothing to catch.

@@ -14,8 +14,38 @@ shared procs and library lists into ``flow/common.tcl`` and changed no layout (r
 The same sequence was made again on 511729c, which has the QP bank bench: runs
 rel11c-1g15, rel11c-106 and both release runs, in one fresh clone with an empty
 ``build/``. Both grades' routed DEFs are byte for byte those of rel11b, and every
-recorded figure is equal. The sections below give rel11h, rel11g, rel11f, rel11e and
-rel11d first, then rel11c and rel11b.
+recorded figure is equal. The sections below give rel11i, rel11h, rel11g, rel11f, rel11e
+and rel11d first, then rel11c and rel11b.
+
+rel11i on bed2477, with the GDS read-back
+-----------------------------------------
+
+bed2477 adds to 39ed227 the hand-off GDS read-back and the small top's timing at TT in
+``make handoff-check`` (``runs/handoff_views.rst``), and changes no RTL, constraint or
+layout script. Its ``make signoff-all`` in a fresh clone with an empty ``build/`` took
+2 hours 12 minutes (7,915 s), exit status 0, with CI beside it for its first 17 minutes.
+Both grades' routed DEFs have the SHA-256 of rel11h. The hand-off files are byte for byte
+those of rel11h but the manifest and the GDS, whose records differ only in the dates of the
+library and its structures. Both grades gave SIGNOFF PASS with 29 checks passed and the
+record check passed against ``runs/signoff.csv``. The own checks, the hold cell counts
+(3,243 and 2,711), the root gate slacks, the hand-off read-back with the GDS and the TT top
+(``PASS`` in all six summaries) and the mutant proofs passed with the figures of rel11h::
+
+    PASS  mutants      2 of 2 items passed, 1101 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    PASS  mutants      2 of 2 items passed, 1039 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sohag_acu_1g15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+
+The mutant check caught 30 of 30 and 19 of 20 in control in both grades: its proof left
+mutant 104 unsettled in both, and set mutant 4 aside in the 1.06 GHz grade.
+``make mutant-proofs`` in the same run proved again that 104 changes no output. The small
+top read the 1.15 GHz views with setup 235.6 ps at SS and 307.0 ps at TT and hold 72.2 ps at
+TT and 50.6 ps at FF. CI on 252aec2, whose files differ from bed2477 only in run records,
+passed in 1,042 s beside the sign-off run.
 
 rel11h on 39ed227, with sorted hand-off derates and the CORE_IN_RESET bound
 ---------------------------------------------------------------------------

@@ -525,3 +525,35 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - 3.07%
      - 0.346
      - `release_1_1.rst <release_1_1.rst>`_
+   * - rel11i-106
+     - bed2477 (GDS read-back)
+     - sign-off (whole, fresh clone, make signoff-all), SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.9
+     - 3,243
+     - 62.8 (lane 0)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,806
+     - 54.2% placed
+     - 3.59%
+     - 0.341
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - rel11i-1g15
+     - bed2477 (GDS read-back), GRADE=1g15 (870 ps)
+     - sign-off (whole, fresh clone, make signoff-all), SIGNOFF PASS
+     - +24.4
+     - 0
+     - +10.2
+     - 2,711
+     - 61.8 (lane 2)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,344
+     - 54.3% placed
+     - 3.07%
+     - 0.346
+     - `release_1_1.rst <release_1_1.rst>`_

@@ -18,9 +18,9 @@ picoseconds.
 Both grades are signed off (SIGNOFF PASS) as release 1.1 on 3f9d6c1, from whole and
 `--release` runs in one fresh clone with an empty `build/`
 ([runs/release_1_1.rst](runs/release_1_1.rst)). The latest whole rebuild, `make
-signoff-all` on e603860 (runs rel11g-106 and rel11g-1g15, with the layout scripts' shared
-procs in one file and the reset bench's held-core steps), passed for both grades, and its
-routed layouts are byte for byte those of the release. Release 1.1 takes two changes
+signoff-all` on bed2477 (runs rel11i-106 and rel11i-1g15, with the hand-off read-back of
+the GDS), passed for both grades with every figure of the release but the mutant counts,
+and its routed layouts are byte for byte those of rel11h on 39ed227. Release 1.1 takes two changes
 beside the grade's build. The violation
 log takes access-control denies ahead of malformed requests in the same cycle, which the
 bench's conflicts run needs at 870 ps. Each scan chain starts on its earliest clock
@@ -31,14 +31,14 @@ mean ([runs/log_priority.rst](runs/log_priority.rst)).
 
 Timing and power are at SS (0.63 V, 100 C) with extracted parasitics unless a row says
 otherwise. Figures that rest on the SRAM macros use their single typical view and are
-estimates. The figures are from runs rel11g-106 and rel11g-1g15 on e603860
+estimates. The figures are from runs rel11i-106 and rel11i-1g15 on bed2477
 ([runs/release_1_1.rst](runs/release_1_1.rst)), measured by the sign-off command or, where
 the Source column says so, by the project's checks on the run's layout. Every figure
-equals runs rel11c to rel11f, and all but the mutant counts equal the release run
-rel11b. Whole runs count the extra benches in the mutant check. The release runs' mutant
-counts, which count the locked bench alone, are from 511729c.
+equals runs rel11c to rel11h but the mutant counts, and all but the mutant counts equal
+the release run rel11b. Whole runs count the extra benches in the mutant check. The
+release runs' mutant counts, which count the locked bench alone, are from 511729c.
 
-| Target | Limit | 1.06 GHz, rel11g-106 | 1.15 GHz, rel11g-1g15 | Source | State |
+| Target | Limit | 1.06 GHz, rel11i-106 | 1.15 GHz, rel11i-1g15 | Source | State |
 |---|---|---|---|---|---|
 | Core clock, setup | 943 or 870 ps, every mode, SS and FF | +23.3 ps (func), +24.5 ps (mbist) | +24.4 ps (func), +23.6 ps (mbist) | sign-off | met, met |
 | Hold | every mode, FF and SS | +10.9 ps (func and shift at FF) | +10.2 ps (every mode at FF) | sign-off | met, met |
@@ -58,7 +58,7 @@ counts, which count the locked bench alone, are from 511729c.
 | Scan chains | 16 chains shift | 16 of 16 | 16 of 16 | own check | met, met |
 | Control outputs known after reset | none unknown | 0 of 2,892 samples | 0 of 2,892 samples | own check | met, met |
 | Bench runs on RTL and both netlists | every run passes | 16 of 16 bench, 24 of 24 gate-level | 16 of 16 bench, 24 of 24 gate-level | sign-off | met, met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (release run on 511729c, locked bench alone: 29 of 30, 19 of 20) | 30 of 30, 20 of 20 (release run on 511729c, locked bench alone: 29 of 30, 19 of 20) | sign-off | met, met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20: mutant 104 unsettled by the check's proof (20 of 20 in rel11g and rel11h; release run on 511729c, locked bench alone: 29 of 30, 19 of 20) | 30 of 30, 19 of 20: mutant 104 unsettled (20 of 20 in rel11g; release run on 511729c, locked bench alone: 29 of 30, 19 of 20) | sign-off | met, met |
 | Coverage | 90% of lines and branches | 99.2%, 98.7% | 99.2%, 98.7% | sign-off | met, met |
 | Equivalence | RTL to both netlists | passed, 5 of 30,674 points by random cycles | passed, 5 of 30,674 points by random cycles | sign-off | met, met |
 | Clock-domain crossings | every crossing listed with its scheme | 84, all listed | 84, all listed | sign-off | met, met |
@@ -112,8 +112,8 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
   ([runs/qp_bank_bench.rst](runs/qp_bank_bench.rst)).
 - The mutant check's proof settles mutant 104 (the miss unit's held fill kind inverted
   on its hold path) in some runs and not in others on the same RTL, and an unsettled
-  mutant counts as a survivor: both release runs on 511729c gave 19 of 20 in control
-  for it. `make mutant-proofs` now proves that it changes no output of the miss unit
+  mutant counts as a survivor: both release runs on 511729c, rel11h-1g15 and both grades
+  of rel11i gave 19 of 20 in control for it. `make mutant-proofs` now proves that it changes no output of the miss unit
   ([doc/testbench.rst](doc/testbench.rst)); the sign-off check does not read that proof.
 - The bench's unknown-value check on `verdict_valid` acts only in a four-state
   simulation, and the sign-off bench is two-state. `make own-checks` runs the four-state
