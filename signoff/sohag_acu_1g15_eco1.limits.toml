@@ -1,0 +1,1 @@
+include = "signoff/sohag_acu_1g15.limits.toml"

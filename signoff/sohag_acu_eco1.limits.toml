@@ -1,0 +1,1 @@
+include = "signoff/sohag_acu.limits.toml"
