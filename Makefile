@@ -32,6 +32,7 @@ include formal/mutants/mutants.mk
 include checks/checks.mk
 include tests/extra/extra.mk
 include tests/probes/flow_checks.mk
+include eco/eco.mk
 
 # CI
 # Each step stops the run on failure.
@@ -45,6 +46,7 @@ ci:
 	$(MAKE) extra-bench-mutant
 	$(MAKE) extra-bench-reset-mutant
 	$(MAKE) extra-bench-reset-seen-mutant
+	$(MAKE) ci-eco
 	$(MAKE) ci-grade GRADE=1g15
 
 ci-function:
@@ -58,13 +60,22 @@ ci-grade:
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_RESULTS)/2_1_gpl.v
 	$(MAKE) ci-early
 
+# The ECO's bench on the patched RTL at 943 ps. Its layout needs the routed base, so CI leaves it to
+# make signoff.
+.PHONY: ci-eco
+ci-eco: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/ci/function
+
 # SIGN-OFF
-# Every part runs before the result is judged, so that one failure does not hide another.
+# Every part runs before the result is judged, so that one failure does not hide another. Each grade's
+# ECO follows its base, whose routed layout it starts from.
 .PHONY: signoff handoff signoff-all
 signoff-all:
 	status=0; \
 	$(MAKE) signoff GRADE= || status=1; \
+	$(MAKE) eco-signoff GRADE= || status=1; \
 	$(MAKE) signoff GRADE=1g15 || status=1; \
+	$(MAKE) eco-signoff GRADE=1g15 || status=1; \
 	$(MAKE) mutant-proofs GRADE= || status=1; \
 	exit $$status
 
@@ -142,10 +153,12 @@ log-probe: $(CHECK_DIR)/cells/asap7_L.v
 # INTEGRATION TABLES
 # Pins, bumps and scan chains of doc/integration.rst, read from the final layout as it stands.
 # The rule names no layout file as a prerequisite, so that it never starts the flow.
+INTEGRATION_TABLES ?= doc/integration_tables$(if $(GRADE),_$(GRADE)).rst
+
 .PHONY: integration-tables
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --def $(FLOW_RESULTS)/6_final.def --netlist $(FLOW_RESULTS)/6_final.v \
-		--sources $(FLOW_RESULTS)/power_sources.toml --out doc/integration_tables.rst
+		--sources $(FLOW_RESULTS)/power_sources.toml --out $(INTEGRATION_TABLES)
 
 FORCE:
 

@@ -43,8 +43,9 @@ CHECK_OPENROAD ?= taskset -c $(CHECK_CPUS) openroad -no_splash -exit
 # The kit ships models of its RVT cells only, so the other thresholds get renamed copies.
 CHECK_CELL_MODELS := $(foreach vt,$(FLOW_VT),$(CHECK_DIR)/cells/asap7_$(vt).v)
 CHECK_MACRO_MODELS ?= tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v
-CHECK_BENCH_FILES ?= tb/acu_sram_activity_pkg.sv tb/sohag_acu_tb.sv
-CHECK_BENCH_SOURCES := $(CHECK_BENCH_FILES) $(wildcard tb/*.svh)
+CHECK_BENCH_DIR ?= tb
+CHECK_BENCH_FILES ?= $(CHECK_BENCH_DIR)/acu_sram_activity_pkg.sv $(CHECK_BENCH_DIR)/sohag_acu_tb.sv
+CHECK_BENCH_SOURCES := $(CHECK_BENCH_FILES) $(wildcard $(CHECK_BENCH_DIR)/*.svh)
 
 $(CHECK_DIR)/cells/asap7_%.v:
 	@mkdir -p $(@D)
@@ -52,7 +53,7 @@ $(CHECK_DIR)/cells/asap7_%.v:
 		$(FLOW_PLATFORM)/verilog/stdcell/empty.v > $@.part && mv $@.part $@
 
 # Cell and macro models come before the netlist, and the activity package before the macro models that add to it.
-CHECK_SIM_FILES = $(CHECK_CELL_MODELS) tb/acu_sram_activity_pkg.sv $(CHECK_MACRO_MODELS) $(CHECK_NETLIST)
+CHECK_SIM_FILES = $(CHECK_CELL_MODELS) $(CHECK_BENCH_DIR)/acu_sram_activity_pkg.sv $(CHECK_MACRO_MODELS) $(CHECK_NETLIST)
 
 $(CHECK_DIR)/sim/netlist.f: FORCE
 	@mkdir -p $(@D)
@@ -64,7 +65,7 @@ CHECK_SIM_INPUTS = $(CHECK_DIR)/sim/netlist.f $(CHECK_CELL_MODELS) $(wildcard $(
 CHECK_BENCH_RUNS := idle one_lane full_load
 
 $(CHECK_DIR)/sim/bench.f: $(CHECK_DIR)/sim/netlist.f
-	@printf '%s\n' -Itb -f $< tb/sohag_acu_tb.sv > $@
+	@printf '%s\n' -I$(CHECK_BENCH_DIR) -f $< $(CHECK_BENCH_DIR)/sohag_acu_tb.sv > $@
 
 $(foreach run,$(CHECK_BENCH_RUNS),$(CHECK_DIR)/sim/$(run)/run.log): \
 $(CHECK_DIR)/sim/%/run.log: $(CHECK_DIR)/sim/bench.f $(CHECK_SIM_INPUTS) $(wildcard $(CHECK_BENCH_SOURCES))

@@ -43,6 +43,8 @@ $(STAMPS)/flow_3_place.sha: FORCE
 
 # STAGES
 # Each stage reads the database of the one before it and writes its own, with a DEF beside it.
+# FLOW_LAYOUT_GIVEN marks a build folder whose final layout comes from elsewhere (an ECO): it gets
+# no stage rules, so that the targets below read that layout and never rebuild it.
 define flow_stage
 $(FLOW_RESULTS)/$(1).odb: $(2) $(STAMPS)/flow_$(1).sha
 	@mkdir -p $(FLOW_LOGS) $(FLOW_RESULTS)/reports
@@ -51,11 +53,13 @@ $(FLOW_RESULTS)/$(1).odb: $(2) $(STAMPS)/flow_$(1).sha
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
+ifeq ($(FLOW_LAYOUT_GIVEN),)
 $(eval $(call flow_stage,1_floorplan,$(STAMPS)/flow_inputs.sha,floorplan))
 $(eval $(call flow_stage,1_2_scan,$(FLOW_RESULTS)/1_floorplan.odb,scan_swap))
 $(eval $(call flow_stage,1_3_pdn,$(FLOW_RESULTS)/1_2_scan.odb,pdn))
 $(eval $(call flow_stage,2_1_gpl,$(FLOW_RESULTS)/1_3_pdn.odb,global_place))
 $(eval $(call flow_stage,3_place,$(FLOW_RESULTS)/2_1_gpl.odb,place))
+endif
 
 # PICTURE
 $(FLOW_RESULTS)/place.png: $(FLOW_RESULTS)/3_place.odb flow/image.tcl flow/common.tcl
@@ -68,7 +72,9 @@ cts: $(FLOW_RESULTS)/4_1_cts.odb
 $(STAMPS)/flow_4_1_cts.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/cts.tcl flow/scan_order.tcl tools/pnr_clock_tree.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
 
+ifeq ($(FLOW_LAYOUT_GIVEN),)
 $(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_place.odb,cts))
+endif
 
 .PHONY: cts-repair
 cts-repair: $(FLOW_RESULTS)/4_cts.odb
@@ -76,7 +82,9 @@ cts-repair: $(FLOW_RESULTS)/4_cts.odb
 $(STAMPS)/flow_4_cts.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/cts_repair.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
 
+ifeq ($(FLOW_LAYOUT_GIVEN),)
 $(eval $(call flow_stage,4_cts,$(FLOW_RESULTS)/4_1_cts.odb,cts_repair))
+endif
 
 .PHONY: global-route
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
@@ -84,7 +92,9 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 $(STAMPS)/flow_5_1_grt.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/global_route.tcl flow/check_macros.tcl flow/check_supply.tcl flow/check_endpoints.tcl
 
+ifeq ($(FLOW_LAYOUT_GIVEN),)
 $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_cts.odb,global_route))
+endif
 
 .PHONY: route
 route: $(FLOW_RESULTS)/5_route.odb
@@ -92,7 +102,9 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(STAMPS)/flow_5_route.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/detail_route.tcl flow/check_macros.tcl flow/check_supply.tcl
 
+ifeq ($(FLOW_LAYOUT_GIVEN),)
 $(eval $(call flow_stage,5_route,$(FLOW_RESULTS)/5_1_grt.odb,detail_route))
+endif
 
 .PHONY: eco finish route-image
 eco: $(FLOW_RESULTS)/5_2_eco.odb
@@ -102,12 +114,16 @@ route-image: $(FLOW_RESULTS)/route.png
 $(STAMPS)/flow_5_2_eco.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/eco.tcl tools/pnr_extract.tcl flow/check_macros.tcl flow/check_supply.tcl
 
+ifeq ($(FLOW_LAYOUT_GIVEN),)
 $(eval $(call flow_stage,5_2_eco,$(FLOW_RESULTS)/5_route.odb,eco))
+endif
 
 $(STAMPS)/flow_6_final.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/common.tcl flow/setup_scenes.tcl flow/finish.tcl tools/pnr_extract.tcl flow/def_to_gds.py flow/check_macros.tcl flow/check_supply.tcl
 
+ifeq ($(FLOW_LAYOUT_GIVEN),)
 $(eval $(call flow_stage,6_final,$(FLOW_RESULTS)/5_2_eco.odb,finish))
+endif
 
 $(FLOW_RESULTS)/route.png: $(FLOW_RESULTS)/5_route.odb flow/image.tcl flow/common.tcl
 	FLOW_IMAGE_STAGE=5_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/image.tcl > $(FLOW_LOGS)/route_image.log 2>&1
