@@ -181,9 +181,12 @@ proc new_register {template name} {
 
 # BIT-SLICE CLONE
 # A new register that behaves as an existing one with some of its sources exchanged takes a copy of
-# the gates between those sources and the existing register's D pin. Gates that no exchanged source
-# reaches are shared, since they compute the same function for both. Buffers are passed through, and
-# timing repair buffers the copy again where it needs to.
+# the gates between those sources and the existing register's D pin. The copy is walked beside a
+# sibling register of the same form (CTRL bit 2 beside bit 3): a net that both registers' logic
+# reads at the same pin, such as a write enable, is common to the whole group and stays shared,
+# even where synthesis let an exchanged source into it behind a select that masks it. Where the
+# two structures part, every gate that an exchanged source reaches is copied. Buffers are passed
+# through, and timing repair buffers the copy again where it needs to.
 proc depends {net sources} {
   if {[dict exists $::depend_memo $net]} {
     return [dict get $::depend_memo $net]
@@ -191,7 +194,7 @@ proc depends {net sources} {
   set result 0
   if {[dict exists $sources $net]} {
     set result 1
-  } elseif {![dict exists $::shared $net]} {
+  } else {
     set driver [net_driver $net]
     if {$driver ne "" && ![is_boundary [$driver getInst]]} {
       foreach iterm [input_iterms [$driver getInst]] {
@@ -206,57 +209,70 @@ proc depends {net sources} {
   return $result
 }
 
-proc clone_net {net sources} {
+proc unbuffered {net} {
+  while {$net ne ""} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[lindex [input_iterms [$driver getInst]] 0] getNet]
+  }
+  return $net
+}
+
+proc gate_function {inst} {
+  regsub {x[0-9p]+(f)?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "" function
+  return $function
+}
+
+proc clone_net {net sibling sources} {
   if {[dict exists $sources $net]} {
     return [dict get $sources $net]
   }
   if {![depends $net $sources]} {
     return $net
   }
+  set net [unbuffered $net]
+  if {[dict exists $sources $net]} {
+    return [dict get $sources $net]
+  }
+  if {$sibling ne ""} {
+    set sibling [unbuffered $sibling]
+    if {$sibling eq $net} {
+      return $net
+    }
+  }
   if {[dict exists $::clone_memo $net]} {
     return [dict get $::clone_memo $net]
   }
   set original [[net_driver $net] getInst]
-  if {[is_buffer $original]} {
-    set copy [clone_net [[lindex [input_iterms $original] 0] getNet] $sources]
-  } else {
-    set inputs {}
-    foreach iterm [input_iterms $original] {
-      lappend inputs [[$iterm getMTerm] getName] [clone_net [$iterm getNet] $sources]
+  set partner ""
+  if {$sibling ne "" && [net_driver $sibling] ne ""} {
+    set partner [[net_driver $sibling] getInst]
+    if {[is_boundary $partner] || [gate_function $partner] ne [gate_function $original]} {
+      set partner ""
     }
-    set copy [new_gate [[$original getMaster] getName] $inputs]
-    dict set ::clone_origin $copy $original
   }
+  set inputs {}
+  foreach iterm [input_iterms $original] {
+    set pin [[$iterm getMTerm] getName]
+    set partner_net ""
+    if {$partner ne ""} {
+      set partner_net [pin_net $partner $pin]
+    }
+    lappend inputs $pin [clone_net [$iterm getNet] $partner_net $sources]
+  }
+  set copy [new_gate [[$original getMaster] getName] $inputs]
+  dict set ::clone_origin $copy $original
   dict set ::clone_memo $net $copy
   return $copy
 }
 
-# Logic that a sibling register also reads (an enable, a decode, the reset) stays shared even where
-# synthesis let an exchanged source into it behind a select that masks it.
-proc cone_nets {registers} {
-  set nets [dict create]
-  set pending [lmap register $registers {pin_net $register D}]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {[dict exists $nets $net]} {
-      continue
-    }
-    dict set nets $net 1
-    set driver [net_driver $net]
-    if {$driver ne "" && ![is_boundary [$driver getInst]]} {
-      foreach iterm [input_iterms [$driver getInst]] {
-        lappend pending [$iterm getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-proc clone_slice {template sources {siblings {}}} {
+proc clone_slice {template sources {sibling ""}} {
   set ::depend_memo [dict create]
   set ::clone_memo [dict create]
-  set ::shared [cone_nets $siblings]
-  return [clone_net [pin_net $template D] $sources]
+  set sibling_next [expr {$sibling eq "" ? "" : [pin_net $sibling D]}]
+  return [clone_net [pin_net $template D] $sibling_next $sources]
 }
 set clone_origin [dict create]
 
@@ -269,8 +285,7 @@ connect [$ctrl4 findITerm CLK] [pin_net $ctrl3 CLK]
 set sources [dict create \
   [pin_net $ctrl3 QN] [pin_net $ctrl4 QN] \
   [pin_net [register {access_wdata[3]$_DFFE_PP_}] QN] [pin_net [register {access_wdata[4]$_DFFE_PP_}] QN]]
-set siblings [lmap bit {0 1 2} {register "ctrl\[$bit\]\$_DFFE_PP_"}]
-connect [$ctrl4 findITerm D] [clone_slice $ctrl3 $sources $siblings]
+connect [$ctrl4 findITerm D] [clone_slice $ctrl3 $sources [register {ctrl[2]$_DFFE_PP_}]]
 
 # PARITY ERROR FLAG
 # The flag sets and clears as CMD_DONE does, with the lanes' parity events as its set and bit 10 of
@@ -314,8 +329,7 @@ set sources [dict create \
   [pin_net [find_inst {u_invalidation.cmd_done$_DFF_P_}] QN] $no_event \
   [pin_net $flag_template QN] [pin_net $parity_flag QN] \
   [pin_net [register {access_wdata[5]$_DFFE_PP_}] QN] [pin_net [register {access_wdata[10]$_DFFE_PP_}] QN]]
-set siblings [list [register {mbist_done_flag$_DFFE_PP_}] [register {cmd_refused_flag$_DFFE_PP_}]]
-connect [$parity_flag findITerm D] [clone_slice $flag_template $sources $siblings]
+connect [$parity_flag findITerm D] [clone_slice $flag_template $sources [register {cmd_refused_flag$_DFFE_PP_}]]
 
 # INTERRUPT
 # The interrupt register's next state with bit 3 and MBIST_DONE exchanged for bit 4 and the flag is
