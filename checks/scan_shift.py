@@ -148,8 +148,18 @@ def judge(args, result):
         raise CheckError("the shift simulation's verdict does not match its chain lines")
     longest = max(item["length"] for item in found["chains"])
     result.note(f"scan flops {found['flops']}, longest chain {longest}")
-    return result.finish(not broken, f"{len(broken)}_broken_of_{CHAINS}", "0_broken_chains",
-                         "broken: " + " ".join(map(str, broken)) if broken else "")
+
+    # Core chains within one flop of each other, so that shift takes no longer than it must
+    core = [item["length"] for item in found["chains"][:CHAINS - 1]]
+    spread = max(core) - min(core)
+    result.note(f"core chains hold {min(core)} to {max(core)} flops")
+    remarks = []
+    if broken:
+        remarks.append("broken: " + " ".join(map(str, broken)))
+    if spread > 1:
+        remarks.append(f"core chains unbalanced: {min(core)} to {max(core)} flops")
+    return result.finish(not broken and spread <= 1, f"{len(broken)}_broken_of_{CHAINS}", "0_broken_chains",
+                         ", ".join(remarks))
 
 
 def main(argv=None):

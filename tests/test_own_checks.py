@@ -319,13 +319,14 @@ PORTS = textwrap.dedent("""\
     input [15:0] scan_in, output [15:0] scan_out""")
 
 
-def chain_netlist(flops_per_chain=3, broken=None, stuck=None):
-    """Sixteen chains of inverting scan flops; a broken chain loses a link, a stuck flop never selects SI."""
+def chain_netlist(flops_per_chain=3, broken=None, stuck=None, longer=()):
+    """Sixteen chains of inverting scan flops; a broken chain loses a link, a stuck flop never selects SI,
+    and each chain named in longer gets two more flops."""
     cells = []
     for chain in range(CHAINS):
         clock = "pclk" if chain == CHAINS - 1 else "clk"
         previous = f"scan_in[{chain}]"
-        for index in range(flops_per_chain):
+        for index in range(flops_per_chain + (2 if chain in longer else 0)):
             name = f"chain{chain}_flop{index}"
             select = "1'b0" if (chain, index) == stuck else "scan_en"
             scan_input = "1'b0" if (chain, index) == broken else previous
@@ -367,6 +368,14 @@ def test_scan_shift_fails_on_flop_that_never_shifts(tmp_path):
     assert result.returncode != 0
     assert result_line(result.stdout).startswith("CHECK scan_shift FAIL 1_broken_of_16")
     assert "broken: 9" in result.stdout
+
+
+def test_scan_shift_fails_on_unbalanced_core_chains(tmp_path):
+    # Every chain shifts, but chain 6 holds two flops more than the other core chains.
+    result = run_make(tmp_path, chain_netlist(longer=(6,)), "scan-shift")
+    assert result.returncode != 0
+    assert result_line(result.stdout).startswith("CHECK scan_shift FAIL 0_broken_of_16")
+    assert "core chains unbalanced: 3 to 5 flops" in result.stdout
 
 
 def test_xcheck_fails_on_unreset_output(tmp_path):
