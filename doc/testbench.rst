@@ -497,6 +497,104 @@ check failed. The first error of seed 1 on the bridge copy is::
 
     ERROR at 708962.428 ns, cycle 751816: BRIDGE_STATUS reads 0x00000000 in a read started 5.1 pclk cycles after presetn rose, CORE_IN_RESET clear with rst_n still low
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds the parity interrupt as an ECO: ``CTRL.PARITY_IRQ_EN`` (bit 4),
+``STATUS.PARITY_ERROR`` (bit 10) and the cause ``PARITY_IRQ_EN and PARITY_ERROR`` of
+``apb_irq``. The flag is set in every cycle in which ``PARITY_COUNT`` has an event. Its bench
+is this bench with ``eco/tb.patch`` applied, which ``make eco-src`` does on the copy in
+``build/eco/src``. It keeps the twelve runs and their plusargs. One expectation changes,
+because ``CTRL`` now reads back 0x1E after the registers run writes 0xFFFF_FFFE. The other
+cases are added to four runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Added cases
+   * - ``random``
+     - After the random traffic the flag must be set exactly when ``PARITY_COUNT`` is not
+       zero. It is cleared before each planted case (page parity error, page in both ways,
+       QP parity error) and must read set after each.
+   * - ``registers``
+     - A refused write of 0x1F leaves ``CTRL`` at 0, and a refused write of 0x01 leaves it
+       at 0x1E. A planted QP parity error sets the flag with ``apb_irq`` low, and
+       ``apb_irq`` rises when ``PARITY_IRQ_EN`` is set. A write that clears
+       ``PARITY_COUNT`` and a write of every other ``STATUS`` bit leave the flag set, and
+       its own W1C clears the flag and the interrupt. A write of ``PARITY_COUNT`` then
+       leaves the flag clear. Then a parity event is swept over a clearing write, as
+       described below.
+   * - ``wake``
+     - Before each of the four parity errors from stopped clocks the flag is cleared, with
+       ``PARITY_IRQ_EN`` set for lanes 1 and 3. No APB access comes between the parity retry
+       and the check of ``apb_irq``, which must equal ``PARITY_IRQ_EN`` three ``pclk`` edges
+       after the core cycle that follows the retry. The flag must then read set. Both bits
+       are still set when the first ``test_mode`` pulse comes, and afterwards ``CTRL`` reads
+       0, the flag reads 0 and ``apb_irq`` is low.
+   * - ``resets``
+     - Before the first core reset, a QP parity error under traffic sets the flag with
+       ``PARITY_IRQ_EN`` set, and ``apb_irq`` must be high. After every core reset the flag
+       reads 0, ``apb_irq`` is low and a refused write of 0x11 leaves ``CTRL`` at 0.
+
+The core cycle in which a register write takes effect cannot be seen at the ports, so the
+registers run marks it with a second W1C flag. It fills the log with malformed denies, so
+that every further deny sets ``LOG_OVERFLOW``. Each trial then plants a QP parity error,
+writes 1 to ``PARITY_ERROR`` and ``LOG_OVERFLOW`` in one write, and times a malformed request
+on lane 1 and the parity request on lane 0 so that their verdicts are sampled at
+consecutive edges. The two flags read afterwards place the write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOG_OVERFLOW``
+     - ``PARITY_ERROR``
+     - Write
+     - Outcome
+   * - 0
+     - 0
+     - after both events
+     - 0
+   * - 0
+     - 1
+     - at the edge of the parity event
+     - 1
+   * - 1
+     - 1
+     - at or before the edge of the deny
+     - 2
+   * - 1
+     - 0
+     - none, the write cleared the later event and kept the earlier one
+     - error
+
+The bench predicts the write's edge from the ``pclk`` edge at which the bridge raises its
+request (two synchroniser edges, then the execute cycle), and it waits eight ``pclk``
+cycles before the write so that the bridge is idle. Five trials place the parity event
+from two cycles before that edge to two after. Both verdicts must come at their planned
+edges, the outcomes must not fall from one trial to the next, the first must be 0, the
+last 2, and exactly one must be 1. The outcomes are 0 0 1 2 2 on the patched RTL at 943
+and 870 ps, and for seeds 1 to 14 at 870, 900, 943 and 1,000 ps.
+
+We ran the patched bench on three changed copies of the patched register file, made once
+outside the make targets, and on the RTL of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - Runs that fail
+   * - clearing write wins over the event
+     - registers, with outcomes 0 0 0 2 2
+   * - flag on the control clock
+     - random, registers, wake and resets
+   * - flag not reset
+     - wake and resets
+   * - release 1.1
+     - random, registers, wake and resets
+
 Figures
 -------
 

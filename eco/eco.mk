@@ -23,7 +23,7 @@ $(ECO_SRC)/stamp: build/eco/src_inputs.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do [ -s $$patch ] || continue; \
+	for patch in $(ECO_PATCHES); do \
 		patch --quiet --forward --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; \
 	done
 	touch $@
@@ -100,3 +100,13 @@ ECO_TARGET ?= own-checks
 .PHONY: eco-run
 eco-run: $(ECO_RESULTS)/6_final.odb eco-synth
 	$(ECO_MAKE) $(ECO_TARGET)
+
+# PICTURE
+# The region of the added cells, with their nets, into runs/.
+ECO_IMAGE := runs/eco1_region$(if $(GRADE),_$(GRADE)).png
+
+.PHONY: eco-image
+eco-image: $(ECO_RESULTS)/6_final.odb
+	FLOW_RESULTS=$(ECO_RESULTS) FLOW_IMAGE_FILE=$(ECO_IMAGE) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit -gui flow/eco1_image.tcl > $(ECO_RESULTS)/logs/image.log 2>&1 \
+		|| { tail -n 20 $(ECO_RESULTS)/logs/image.log; exit 1; }
