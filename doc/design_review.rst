@@ -11,6 +11,11 @@ Each row gives the failing case, the fix (in the specification, ``doc/plan.rst``
 ``doc/interface.rst``, or for the later rows in the flow or the bench) and the test or run
 that covers it.
 
+Findings 30 to 33 came from a review of the plan for release 1.2, the ECO that adds the
+parity interrupt cause to both grades. One reader worked cases through it, given the
+requirements, the plan with its ECO section, the release 1.1 documents, RTL and bench,
+and the sign-off command's help on frozen, equivalence and the lock.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 32 22
@@ -258,3 +263,42 @@ that covers it.
      - The reset bench's held-core steps, which require the bit set in every read that
        starts five ``pclk`` cycles or more after ``presetn`` rises while ``rst_n`` is
        low, and check ``CORE_RESET_SEEN`` after a clear while the core is in reset
+   * - 30
+     - ``PARITY_ERROR`` was planned on the control clock, whose gate opens only for bus
+       accesses, commands, MBIST and debug. After 200 idle cycles a planted page parity
+       error is counted in ``PARITY_COUNT``, whose own gate opens on parity events, but
+       the flag sees no edge and ``apb_irq`` never rises.
+     - serious
+     - The flag takes the gated clock of ``PARITY_COUNT``. ``CTRL.PARITY_IRQ_EN`` stays
+       on the control clock.
+     - ``+test=wake`` of the ECO bench (flag and interrupt from fully stopped register
+       clocks), on the patched RTL and both ECO netlists
+   * - 31
+     - The registers run of the release bench writes 0xFFFF_FFFE to CTRL with
+       ``RESET_FLAG`` set, which is not refused since bit 0 is 0, and expects 0x0E under
+       a full mask. The ECO stores bit 4 and reads 0x1E, so the bench, the gate
+       simulation and the mutant check fail in both grades.
+     - serious
+     - The bench patch in ``eco/`` changes that one expectation, and the ECO
+       configurations run the patched copy. The locked release bench stays that of the
+       base.
+     - The bench, gate simulation and mutant checks of both ECO configurations
+       (``+test=registers`` expects 0x1E)
+   * - 32
+     - Both new flops were planned in the chain that holds ``ctrl``, which gives it 656
+       or 657 flops against 654 or 655 in the other core chains. The floorplan and scan
+       check rejects a spread above 1.
+     - minor
+     - One new flop in each of two of the shorter chains (3 and 6 in both grades). The
+       chain tables and ``doc/integration.rst`` are updated for both grades.
+     - The scan shift check, which now also fails on core chains more than one flop
+       apart, and its shift simulation on both ECO netlists
+   * - 33
+     - The make rules of the layout are not locked, so a change there could rebuild a
+       different start database. The frozen check compares only with that start and
+       would pass, although the RTL, constraints, synthesis and layout scripts are
+       locked.
+     - minor
+     - Before the ECO runs, make compares each grade's rebuilt base DEF with the SHA-256
+       recorded for release 1.1 and stops on a difference.
+     - The ECO base check, shown failing once on a changed base (``make eco-base-probe``)

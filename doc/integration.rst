@@ -134,7 +134,9 @@ ignored. There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 t
 on ``clk`` and chain 15 on ``pclk``. The chains are stitched after placement, so their
 lengths below come from the final netlist, traced from each ``scan_in`` pin to its
 ``scan_out`` pin. The scan flop has an inverting output, so a chain with an odd number
-of flops and inverters returns its data inverted.
+of flops and inverters returns its data inverted. In release 1.2 the ECO adds one flop to
+each of chains 3 and 6 in both grades, so those two chains now hold 655 flops and return
+their data inverted at ``scan_out``.
 
 .. include:: integration_tables.rst
    :start-after: .. START chains
@@ -252,12 +254,19 @@ Both grades are signed off at release 1.1 (the README names the commit and the r
 views handed off are the ones that ``make signoff`` builds from that commit, and
 ``make handoff-check`` reads them back as described in ``runs/handoff_views.rst``.
 
+The product of release 1.2 is the ECO of each grade (``doc/plan.rst``, Release 1.2),
+built by make on that grade's routed database of release 1.1. ``make eco-signoff`` builds
+the ECO's views into ``build/eco/handoff``, and with ``GRADE=1g15`` into
+``build/1g15/eco/handoff``, with the same file names as above. The ECO must keep the
+ports, pins, outline and placement of release 1.1, so the pin and bump tables above
+still hold.
+
 1.15 GHz grade
 --------------
 
 A 1.15 GHz grade of the block runs ``clk`` at 870 ps. It has the same ports, pins, bumps,
-outline, macro row and scan chains, and the same port budgets in picoseconds, so it drops
-into the same place. The logic inside a budget shrinks by the 73 ps that the period
+outline, macro row and chain lengths, and the same port budgets in picoseconds, so it
+drops into the same place. The logic inside a budget shrinks by the 73 ps that the period
 loses, as ``doc/plan.rst`` (Budgets) derives. The reset and crossing bounds follow the
 period (``doc/constraints.rst``, Speed grades).
 
@@ -267,3 +276,9 @@ synthesis maps for 870 ps, so the two grades' netlists, SPEF and Liberty views a
 interchangeable. The grade's power, on its routed netlist at 870 ps with the same bench
 runs, is in the README's power table. The grade is signed off beside the 1.06 GHz grade,
 and ``runs/grade_1g15.rst`` records how it closed.
+
+The grade's chains, traced from its own final netlist in the same way:
+
+.. include:: integration_tables_1g15.rst
+   :start-after: .. START chains
+   :end-before: .. END chains

@@ -438,13 +438,13 @@ without an error. Bits not listed read 0.
    * - 0x004
      - CTRL
      - RW
-     - 0 ENABLE, 1 LOG_IRQ_EN, 2 CMD_IRQ_EN, 3 MBIST_IRQ_EN
+     - 0 ENABLE, 1 LOG_IRQ_EN, 2 CMD_IRQ_EN, 3 MBIST_IRQ_EN, 4 PARITY_IRQ_EN
    * - 0x008
      - STATUS
      - RO, W1C
      - 0 INIT_DONE, 1 MBIST_BUSY, 2 MBIST_DONE (W1C), 3 MBIST_FAIL, 4 CMD_BUSY,
        5 CMD_DONE (W1C), 6 CMD_REFUSED (W1C), 7 RESET_FLAG (W1C), 8 LOG_NOT_EMPTY,
-       9 LOG_OVERFLOW (W1C)
+       9 LOG_OVERFLOW (W1C), 10 PARITY_ERROR (W1C)
    * - 0x010
      - CMD
      - WO
@@ -532,6 +532,9 @@ without an error. Bits not listed read 0.
      - RO, W1C, pclk domain
      - 0 CORE_RESET_SEEN (W1C), 1 CORE_IN_RESET
 
+``CTRL.PARITY_IRQ_EN`` and ``STATUS.PARITY_ERROR`` come with release 1.2. In release
+1.1 both bits read 0.
+
 Counters saturate at 0xFFFF_FFFF. Each counts every event of a cycle, up to four.
 
 Register rules:
@@ -550,8 +553,8 @@ Register rules:
   write stores the word as given, with no parity computed, so that parity errors can
   be planted.
 * ``apb_irq`` is high while ``(LOG_IRQ_EN and LOG_NOT_EMPTY) or (CMD_IRQ_EN and
-  CMD_DONE) or (MBIST_IRQ_EN and MBIST_DONE)``. It follows its cause by one core cycle
-  and then three ``pclk`` edges.
+  CMD_DONE) or (MBIST_IRQ_EN and MBIST_DONE) or (PARITY_IRQ_EN and PARITY_ERROR)``. It
+  follows its cause by one core cycle and then three ``pclk`` edges.
 * Reads of the write-only registers (``CMD``, ``MBIST_CTRL``, ``LOG_POP``,
   ``DEBUG_CTRL``) return 0 without an error.
 * A ``CMD`` write refused by the register rules (``INIT_DONE`` low, ``MBIST_BUSY`` or
@@ -571,6 +574,9 @@ Register rules:
   set.
 * A write that clears a counter keeps the events of its own cycle, so the counter then
   holds 0 to 4. No event is lost across a clear.
+* ``STATUS.PARITY_ERROR`` is set in every cycle in which ``PARITY_COUNT`` has an event,
+  also while that counter is saturated. A write that clears ``PARITY_COUNT`` leaves the
+  flag as it is.
 * ``MBIST_RESULT`` is cleared when a run starts, so ``MBIST_FAIL`` shows the run in
   progress.
 * ``BRIDGE_STATUS.CORE_RESET_SEEN`` resets to 0 with ``presetn``. A write with bit 0
@@ -664,9 +670,9 @@ Core reset (``rst_n`` alone):
   outstanding requests on it.
 * The walker must share ``rst_n``. While the core is in reset ``walk_req_valid`` and
   ``walk_fill_ready`` are low.
-* Tracker, miss slots, counters, log and CTRL are cleared and ``STATUS.RESET_FLAG`` is
-  set. The initialisation pass follows. Lanes then accept requests and answer retry
-  with cause 1 until firmware sets ``CTRL.ENABLE``.
+* Tracker, miss slots, counters, log, CTRL and the status flags are cleared and
+  ``STATUS.RESET_FLAG`` is set. The initialisation pass follows. Lanes then accept
+  requests and answer retry with cause 1 until firmware sets ``CTRL.ENABLE``.
 * On the APB side ``BRIDGE_STATUS.CORE_RESET_SEEN`` is set and ``CORE_IN_RESET`` is high
   while the core is in reset. A transfer to a core register that is in progress when the
   core reset begins ends either normally or with ``apb_pslverr``. A transfer to a core

@@ -164,11 +164,13 @@ because the address and write data registers behind it have no reset.
      - any lane miss request, miss unit busy (as for the datapath tree), core reset
        from its early cycle
    * - ``u_registers.u_control_gate``
-     - bus handshake, control, command, debug and status registers
+     - bus handshake, control, command, debug and status registers, except
+       ``PARITY_ERROR``
      - ``reg_wake``, ``cmd_valid``, ``cmd_done``, ``cmd_refused``, ``mbist_start``,
        ``mbist_done``, ``dbg_done``, core reset
    * - ``u_registers.g_counter_gate[k].u_gate``
-     - one event counter (allow, deny, retry, walk, parity)
+     - one event counter (allow, deny, retry, walk, parity), and with ``PARITY_COUNT``
+       the ``PARITY_ERROR`` flag
      - an event of that counter, a bus access in execution, core reset
    * - ``u_registers.u_log_gate``
      - violation log
@@ -181,6 +183,13 @@ chip enable decides. The chip and write enable registers stay on the datapath tr
 since they must fall after every access. The bank gate also stays open while a chip
 enable is registered, so the macros still get their sampling edge when clock tree
 synthesis hangs them on the bank's tree.
+
+The ``PARITY_ERROR`` flag of release 1.2 is a status flag, but it takes the clock of
+``PARITY_COUNT``. The control gate does not open for a parity event, so with the bus idle
+a flag behind it would miss the event that ``PARITY_COUNT`` counts, and ``apb_irq`` would
+not rise. The counter's gate opens for a parity event, for a bus access in execution and
+for reset, which covers every cycle in which the flag can change. ``PARITY_IRQ_EN`` stays
+on the control clock with the rest of CTRL.
 
 With one lane of hits, the clock runs in that lane's tree, in the datapath tree with
 the bank gate of the one bank it reads, and in the register tree with the gate of

@@ -491,3 +491,49 @@ a third of its budget (``runs/leakage_recovery.rst``).
 
 Every power figure above that is not a target is an estimate. The measured figures are
 in the run records and in the table of results in the README.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one interrupt cause to both grades. ``STATUS.PARITY_ERROR`` (bit 10) is
+set by every ``PARITY_COUNT`` event, ``CTRL.PARITY_IRQ_EN`` (bit 4) enables it, and the
+pair joins the other causes of ``apb_irq`` with the same latency. The rules are given in
+``doc/interface.rst`` (Registers). Nothing else at the ports or registers changes.
+
+Both grades are signed off at release 1.1. A new synthesis and layout for about twenty
+gates would replace both signed-off layouts and open timing closure again, so we make the
+change as an ECO on each grade's routed database of release 1.1. The frozen RTL and
+scripts stay as they are, so make still rebuilds that database, and the RTL and bench
+changes are patches in ``eco/`` that make applies to a copy under ``build/eco/src``. The
+base has no spare cells, so the ECO is an all-layer one. We estimate 22 cells from the
+patched RTL: two scan flops, three gates for the load of bit 4, four for the flag's event,
+set and clear, three for the interrupt term and ten for the two read bits with their
+address decode. A new synthesis of the patched RTL is no guide here, since it rebuilds
+the whole register unit (63 cells more than the base's synthesis at 943 ps, 63 fewer at
+870 ps).
+
+``flow/eco1.tcl`` opens the grade's routed database and places the new cells beside
+their drivers in ``u_registers``:
+
+* CTRL bit 4 and the flag are copies of the logic of CTRL bit 3 and of the ``CMD_DONE``
+  flag, with their sources exchanged.
+* Each new read data bit is added by exchanging the gate that drives its read data
+  register's D pin for a gate of the same function with one more input, where such a gate
+  exists, so those long read paths gain no logic stage.
+* The two new flops join chains 3 and 6, two of the shortest core chains, so every core
+  chain holds 654 or 655 flops.
+
+Only the touched nets are routed, and setup and hold are repaired on the touched paths
+only. The script then refills the rows and writes the database, netlist, SPEF and GDS.
+Before it runs, make compares the grade's rebuilt base DEF with the SHA-256 recorded for
+release 1.1 and stops on a difference.
+
+Each ECO has its own sign-off configuration, with the grade's limits unchanged. Its frozen
+table keeps the ports, pins, pin order, outline and placement of the grade's routed base.
+Its targets allow no moved cell, remove only the exchanged read-path gates, and add at
+most 44 cells, twice the estimate.
+
+The two new registers are on different clocks. ``PARITY_IRQ_EN`` is on the control clock
+with the rest of CTRL. The flag is on the gated clock of ``PARITY_COUNT``, which opens for
+parity events, bus execution and reset, because the control clock is stopped when a
+parity event arrives (``doc/microarchitecture.rst``, Unit gates).

@@ -62,6 +62,9 @@ The register rules, including the outcome of a write and an event that meet in o
 cycle, are given in ``doc/interface.rst`` (Registers). ``core_irq`` follows its cause
 by one core cycle, and the bridge passes it to ``apb_irq`` three ``pclk`` edges later.
 
+Release 1.2 adds a fourth cause, ``STATUS.PARITY_ERROR`` (bit 10) enabled by
+``CTRL.PARITY_IRQ_EN`` (bit 4), with the same latency.
+
 MBIST and initialisation
 ------------------------
 
@@ -134,6 +137,11 @@ the block sends (``cmd_valid``, ``mbist_start``), because that pulse must be cle
 Only the request synchroniser and the ``core_irq`` register run on the free clock.
 ``core_irq`` is registered there because its causes can change at the last edge before
 the gate closes.
+
+``CTRL.PARITY_IRQ_EN`` is clocked with the rest of CTRL. The ``PARITY_ERROR`` flag is
+not, since ``reg_wake`` and the command and MBIST events do not cover a parity event. It
+is clocked with ``PARITY_COUNT`` behind that counter's gate
+(``doc/microarchitecture.rst``, Unit gates).
 
 Resets
 ------
