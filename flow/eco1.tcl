@@ -280,7 +280,8 @@ set clone_origin [dict create]
 # PARITY_IRQ_EN loads, resets and is refused exactly as CTRL bit 3, on the control clock.
 set ctrl3 [register {ctrl[3]$_DFFE_PP_}]
 require_gate $ctrl3 u_registers.u_control_gate.*
-set ctrl4 [new_register $ctrl3 {u_registers.ctrl[4]$_DFFE_PP_}]
+# Names keep the DEF's escapes, as the base's registers do, or the bracket reads as a bus index.
+set ctrl4 [new_register $ctrl3 {u_registers.ctrl\[4\]$_DFFE_PP_}]
 connect [$ctrl4 findITerm CLK] [pin_net $ctrl3 CLK]
 set sources [dict create \
   [pin_net $ctrl3 QN] [pin_net $ctrl4 QN] \
@@ -721,7 +722,9 @@ while {($setup < $::env(REPAIR_SETUP_MARGIN) || $hold < 0) && $rounds < $::env(E
       lappend changed $inst
     }
   }
-  set violations [legalise_and_route $changed {} repair$rounds]
+  # Extraction took the router's patches off the nets routed in the rounds before, so they are
+  # routed again with the changed cells' nets and the database is written before the next extraction.
+  set violations [legalise_and_route $changed $rerouted repair$rounds]
   source tools/pnr_extract.tcl
   step_figures repair$rounds
   lassign [eco_slacks] setup hold
