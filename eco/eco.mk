@@ -92,8 +92,11 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DES
 	SIGNOFF_CONFIG=$(ECO_CONFIG) FLOW_LAYOUT_GIVEN=1 CHECK_BENCH_DIR=$(ECO_SRC)/tb \
 	CHECK_UTILISATION_DEF=$(FLOW_RESULTS)/3_place.def
 
+# ECO_SIGNOFF_FLAGS passes --record or --release to the sign-off command of the ECO alone.
+ECO_SIGNOFF_FLAGS ?=
+
 eco-signoff: $(ECO_RESULTS)/6_final.odb eco-synth
-	$(ECO_MAKE) signoff
+	$(ECO_MAKE) signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)"
 
 # Any target of the base on the ECO's build folder, for example 'make eco-run ECO_TARGET=own-checks'.
 ECO_TARGET ?= own-checks
