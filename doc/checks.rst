@@ -130,7 +130,11 @@ report exists, and a difference is noted. ``checks/scan_shift_tb.sv`` then holds
 high and shifts a random stream of twice the longest chain plus 64 bits through all 16 chains at once, with
 ``clk`` and ``pclk`` at 10 ns. Every SDFH inverts through its QN output, so a chain's output is the stream delayed
 by its length and inverted when it holds an odd number of flops and inverters. Every bit that leaves a chain
-must match.
+must match, and the 15 core chains must hold the same number of flops to within one, so that shift takes no
+longer than the longest chain needs.
+
+The ECO of release 1.2 runs the same check on its own netlist, with its own chain report
+(``build/eco/flow/reports/scan_chains.txt``), through ``make eco-signoff``.
 
 This covers the shift path, the test enables of the clock gates and the scan enable tree. Capture, timing at
 the shift clock and the transition into and out of test mode are not covered.
@@ -161,5 +165,5 @@ Tests
 ``tests/test_own_checks.py`` shows every check failing on a bad input that it builds itself: an SLVT-heavy
 DEF, an overfull core, a chip enable in the idle window, a macro model that does not count, a bench run that
 fails, an idle power of 20% of full load, a waveform that matches too few pins, missing parasitics, a broken
-scan chain, a scan flop that never shifts and an output register without reset. The scan and X cases simulate
+scan chain, a scan flop that never shifts, core chains two flops apart and an output register without reset. The scan and X cases simulate
 small netlists of their own and need the simulator.

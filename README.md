@@ -139,7 +139,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs, the QP bank bench on mutant 23 and the reset bench on its two mutants; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off |
+| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs, the QP bank bench on mutant 23 and the reset bench on its two mutants, the lock, design and bench checks of `signoff/sohag_acu_eco1.toml` on the patched RTL and bench; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off. CI builds no routed layout, so the ECO's layout, its other checks and both grades' whole sign-off are left to `make signoff-all` |
 | `make synth` | synthesis of the RTL at SS |
 | `make place` | floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make hold-report` | hold cells of the final layout by endpoint class |
@@ -153,7 +153,15 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views and the GDS (`make handoff-check`) |
-| `make signoff-all` | every result from the committed files: `make signoff` for the 1.06 GHz grade, then for the 1.15 GHz grade, then `make mutant-proofs`; each part runs even if an earlier one fails |
+| `make signoff-all` | every result from the committed files: `make signoff` and `make eco-signoff` for the 1.06 GHz grade, then both for the 1.15 GHz grade, then `make mutant-proofs`; each part runs even if an earlier one fails |
+| `make eco-src` | the RTL and bench of release 1.2: copies of `rtl/` and `tb/` in `build/eco/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
+| `make eco-synth` | synthesis of the patched RTL into `build/eco/synth`, the reference of the ECO's equivalence checks |
+| `make eco-base-check` | stops unless the grade's rebuilt routed DEF has the SHA-256 recorded at release 1.1 |
+| `make eco-base-probe` | the base check on a copy of the base DEF with one cell moved one site, which it must stop on |
+| `make eco-layout` | the base check, then `flow/eco1.tcl` on the grade's routed database into `build/eco/flow` |
+| `make eco-signoff` | the ECO's hand-off views, sign-off run (`signoff/sohag_acu_eco1.toml`), own checks, hold cell and root gate reports and hand-off read-back, by the base's targets on `build/eco` (`ECO_SIGNOFF_FLAGS=--record` or `--release` for the sign-off run) |
+| `make eco-run ECO_TARGET=name` | any other target of the base on the ECO's build folder, for example `own-checks` or `integration-tables` |
+| `make eco-image` | the picture of the ECO's region into `runs/` |
 | `make ir-map` | a picture of the static IR drop of both rails from the last whole run into `runs/` |
 | `make unit-cells` | standard cells by unit after synthesis into `runs/unit_cells_table.rst` |
 | `make flow-check-probes` | each check of the layout flow run on a copy with one fault, which it must stop on ([runs/flow_checks.rst](runs/flow_checks.rst)) |
