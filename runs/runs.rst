@@ -557,3 +557,83 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - 3.07%
      - 0.346
      - `release_1_1.rst <release_1_1.rst>`_
+   * - eco1-a-106
+     - uncommitted script before 84dfcb0, on the rel11i base
+     - ECO, routed (flow extraction)
+     - -9.5
+     - -33.5
+     - +11.6
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,837
+     - n/a
+     - 3.59%
+     - 0.342
+     - `eco1.rst <eco1.rst>`_
+   * - eco1-c-1g15
+     - uncommitted script before 84dfcb0, on the rel11i base
+     - ECO, routed (flow extraction)
+     - -63.7
+     - n/a
+     - -4.7
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,367
+     - n/a
+     - 3.07%
+     - 0.347
+     - `eco1.rst <eco1.rst>`_
+   * - eco1-d-1g15
+     - 84dfcb0
+     - ECO, routed (flow extraction); not equal to the patched RTL at apb_prdata[4]
+     - +15.4
+     - 0
+     - +11.1
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,370
+     - n/a
+     - 3.07%
+     - 0.346
+     - `eco1.rst <eco1.rst>`_
+   * - rel12a-106
+     - 925fc20 (release 1.1 base in the release 1.2 tree)
+     - sign-off (whole, fresh clone, make signoff-all), SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.9
+     - 3,243
+     - 62.8 (lane 0)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,806
+     - 54.2% placed
+     - 3.59%
+     - 0.341
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - rel12a-106-eco1
+     - 925fc20
+     - ECO sign-off (whole, fresh clone, --record), SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.9
+     - 3,243
+     - 62.8 (lane 0)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,827
+     - 54.2% placed (base)
+     - 3.59%
+     - 0.341
+     - `eco1.rst <eco1.rst>`_
