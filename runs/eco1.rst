@@ -193,3 +193,67 @@ of a copy of the base DEF by one site, and the base check stops on it::
 
 The region of the new cells, highlighted with their nets, is in ``runs/eco1_region.png``
 and ``runs/eco1_region_1g15.png`` (``make eco-image``).
+
+Sign-off before and after
+-------------------------
+
+Both ECO configurations gave SIGNOFF PASS in the whole run rel12a on 925fc20
+(``runs/release_1_2.rst``). Against their bases in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz base
+     - 1.06 GHz ECO
+     - 1.15 GHz base
+     - 1.15 GHz ECO
+   * - Setup at SS, func and mbist (ps)
+     - +23.3, +24.5
+     - +23.3, +24.9
+     - +24.4, +23.6
+     - +24.3, +22.2
+   * - Hold at FF (ps)
+     - +10.9
+     - +10.9
+     - +10.2
+     - +7.5
+   * - Placed instances
+     - 53,806
+     - 53,827
+     - 54,344
+     - 54,371
+   * - Hold cells
+     - 3,243
+     - 3,243
+     - 2,711
+     - 2,714
+   * - Least root gate slack at SS (ps)
+     - 62.8
+     - 62.8
+     - 61.8
+     - 61.6
+   * - Static IR drop
+     - 1.52%
+     - 1.52%
+     - 1.64%
+     - 1.64%
+   * - Idle and one-lane power ratios
+     - 3.3%, 33.1%
+     - 3.3%, 33.1%
+     - 3.1%, 33.3%
+     - 3.1%, 33.3%
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 
+     - 22, 1, 0, 0
+     - 
+     - 29, 2, 0, 0
+   * - ``nets_rerouted``
+     - 
+     - 66
+     - 
+     - 109
+
+The 1.15 GHz hold figure moved because the input budget of ``scan_in[15]`` counts from the
+mean ``pclk`` arrival at the port registers, which is 2.7 ps earlier in the ECO layout; the
+path itself is unchanged (``runs/release_1_2.rst``).

@@ -637,3 +637,35 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - 3.59%
      - 0.341
      - `eco1.rst <eco1.rst>`_
+   * - rel12a-1g15
+     - 925fc20 (release 1.1 base in the release 1.2 tree)
+     - sign-off (whole, fresh clone, make signoff-all), SIGNOFF PASS
+     - +23.6
+     - 0
+     - +10.2
+     - 2,711
+     - 61.8 (lane 2)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,344
+     - 54.3% placed
+     - 3.07%
+     - 0.346
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - rel12a-1g15-eco1
+     - 925fc20
+     - ECO sign-off (whole, fresh clone, --record), SIGNOFF PASS
+     - +22.2
+     - 0
+     - +7.5
+     - 2,714
+     - 61.6 (lane 2)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,371
+     - 54.3% placed (base)
+     - 3.07%
+     - 0.346
+     - `eco1.rst <eco1.rst>`_

@@ -1,0 +1,117 @@
+Release 1.2
+===========
+
+Release 1.2 is the ECO of ``runs/eco1.rst`` on the routed databases of release 1.1, in both
+grades. It was judged in one fresh clone of 925fc20, beside a copy of the locked limits,
+with an empty ``build/``: ``make signoff-all ECO_SIGNOFF_FLAGS=--record`` (run rel12a),
+then a ``--release`` run of each ECO configuration on the same build. Commits after
+925fc20 change documents and run records only, and add the recorded figures of the two
+ECO configurations to ``runs/signoff.csv``.
+
+rel12a on 925fc20
+-----------------
+
+``make signoff-all`` rebuilt both bases from the committed files, then ran each grade's
+ECO on its base. Both rebuilt base DEFs have the SHA-256 recorded at release 1.1, so the
+base check let both ECOs start::
+
+    cd20e2ed5691abf3ff1f8e21723e3ff15fa2d5f8dafb2c8b4391496d1a85ae67  build/flow/6_final.def
+    f1276a54d1e50b320133e39c42121b7f7db8d479d6687d749d4ff1f5647bc25b  build/1g15/flow/6_final.def
+
+The ECO sign-off runs had ``--record``, since the ECO configurations had no recorded
+figures yet. The record check of such a run is not applicable; it wrote the figures into
+the clone's ``runs/signoff.csv``, which the ``--release`` runs then checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Setup, hold (ps)
+     - Instances
+     - Mutants (all, control)
+     - Coverage (lines, branches)
+   * - rel12a-106
+     - ``sohag_acu``
+     - SIGNOFF PASS, 29 passed
+     - +23.3, +10.9
+     - 53,806
+     - 30 of 30, 20 of 20
+     - 99.2%, 98.7%
+   * - rel12a-106-eco1
+     - ``sohag_acu_eco1`` (``--record``)
+     - SIGNOFF PASS, 29 passed, record not applicable
+     - +23.3, +10.9
+     - 53,827
+     - 30 of 30, 20 of 20
+     - 99.2%, 98.7%
+   * - rel12a-1g15
+     - ``sohag_acu_1g15``
+     - SIGNOFF PASS, 29 passed
+     - +23.6, +10.2
+     - 54,344
+     - 30 of 30, 20 of 20
+     - 99.2%, 98.7%
+   * - rel12a-1g15-eco1
+     - ``sohag_acu_1g15_eco1`` (``--record``)
+     - SIGNOFF PASS, 29 passed, record not applicable
+     - +22.2, +7.5
+     - 54,371
+     - 29 of 30, 20 of 20
+     - 99.2%, 98.7%
+   * - rel12a-106-eco1-release
+     - ``sohag_acu_eco1`` (``--release``)
+     - SIGNOFF PASS, 30 passed
+     - +23.3, +10.9
+     - 53,827
+     - 28 of 30, 20 of 20 (own bench alone)
+     - 99.2%, 98.7%
+
+The 1.06 GHz ECO's sign-off lines::
+
+    PASS  frozen       6 of 6 items passed, 268 s
+            note: placement: frozen.except allows 1 changes
+    PASS  goals        8 of 8 items passed, 0 s
+            note: nets_rerouted = 66, with no bound
+    SIGNOFF PASS sohag_acu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    CHECK power_ratios PASS idle=3.3%,one_lane=33.1%,leakage=0.43mW idle<=15%,one_lane<=40%,leakage<=1mW
+    CHECK slvt_share PASS 3.59% <=25%
+    CHECK utilisation PASS 54.23% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+
+Its hold cell report equals the base's (3,243 cells, 6.0%), its root gates keep 62.8 ps
+or more at SS, and the hand-off read-back of its views and GDS passed. The release run
+counts the ECO bench alone, without the QP bank and reset benches, and two mutants
+survive it: mutant 23 of the bank arbiter, which the QP bank bench catches
+(``runs/qp_bank_bench.rst``), and lane 1's parity event stuck at 0 in the register clock
+enable, which ``make mutant-proofs`` proves changes no gate enable (``doc/testbench.rst``,
+mutant 4 of the release 1.1 draw). 28 of 30 is 93.3%, against 85%.
+
+The 1.15 GHz ECO's sign-off lines::
+
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 2 changes
+    SIGNOFF PASS sohag_acu_1g15_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    CHECK power_ratios PASS idle=3.1%,one_lane=33.3%,leakage=0.44mW idle<=15%,one_lane<=40%,leakage<=1mW
+    CHECK slvt_share PASS 3.07% <=25%
+    CHECK utilisation PASS 54.32% 53+-2.5%
+    CHECK idle_chip_enables PASS 0_cycles 0_cycles
+    CHECK scan_shift PASS 0_broken_of_16 0_broken_chains
+    CHECK xcheck PASS 0_unknown_of_2892 0_unknown
+
+Its worst hold path is the base's, from ``scan_in[15]`` to the head of the ``pclk`` chain,
+with 2.7 ps less slack. The path's own delays are unchanged. The input delay counts from
+the mean ``pclk`` arrival at the port registers, and that mean is 2.7 ps earlier at FF in
+the ECO layout (61.7 against 64.4 ps)::
+
+    base  0.0644 ^ u_apb_bridge.prdata_q[2]$_DFF_P_/CLK ... 0.0102   slack (MET)
+    ECO   0.0617 ^ u_apb_bridge.bus_wdata[0]$_DFFE_PP_/CLK ... 0.0075   slack (MET)
+
+We have not traced which of the 109 rerouted nets moved it. The worst setup path is the
+base's (``walk_fill_data[63]``), 1.4 ps worse in mbist. The ECO's repair round added three
+hold buffers, so the hold report counts 2,714 cells against the base's 2,711, and the
+root gates keep 61.6 ps or more at SS. The whole run's mutant check left the lane 1 parity
+event mutant unsettled (29 of 30), as its release run on the 1.06 GHz grade did.
