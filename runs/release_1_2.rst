@@ -12,7 +12,10 @@ rel12a on 925fc20
 -----------------
 
 ``make signoff-all`` rebuilt both bases from the committed files, then ran each grade's
-ECO on its base. Both rebuilt base DEFs have the SHA-256 recorded at release 1.1, so the
+ECO on its base. It took 3 hours 40 minutes (13,190 s) and ended with exit status 0, with
+CI beside it for 18 minutes (1,107 s, passed, on 818cc76, which adds documents and a
+run record to 925fc20). The ``--release`` runs took 2,118 s and 2,061 s, the first beside the
+1.15 GHz base's run. Both rebuilt base DEFs have the SHA-256 recorded at release 1.1, so the
 base check let both ECOs start::
 
     cd20e2ed5691abf3ff1f8e21723e3ff15fa2d5f8dafb2c8b4391496d1a85ae67  build/flow/6_final.def
@@ -67,6 +70,13 @@ the clone's ``runs/signoff.csv``, which the ``--release`` runs then checked.
      - 53,827
      - 28 of 30, 20 of 20 (own bench alone)
      - 99.2%, 98.7%
+   * - rel12a-1g15-eco1-release
+     - ``sohag_acu_1g15_eco1`` (``--release``)
+     - SIGNOFF PASS, 30 passed
+     - +22.2, +7.5
+     - 54,371
+     - 28 of 30, 20 of 20 (own bench alone)
+     - 99.2%, 98.7%
 
 The 1.06 GHz ECO's sign-off lines::
 
@@ -115,3 +125,13 @@ base's (``walk_fill_data[63]``), 1.4 ps worse in mbist. The ECO's repair round a
 hold buffers, so the hold report counts 2,714 cells against the base's 2,711, and the
 root gates keep 61.6 ps or more at SS. The whole run's mutant check left the lane 1 parity
 event mutant unsettled (29 of 30), as its release run on the 1.06 GHz grade did.
+
+Both ``--release`` runs passed the record check against the figures that the whole run
+recorded (23 figures each), and both left the same two mutants as the release run of the
+1.06 GHz grade above::
+
+    SIGNOFF PASS sohag_acu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sohag_acu_1g15_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO layouts of the clone are byte for byte those of the development build, so the
+region pictures in ``runs/`` show the released layouts.

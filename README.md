@@ -8,67 +8,78 @@ a table-walker port and an APB register port, built in two speed grades from one
 floorplan, power grid and bump map. Both grades have the same port budgets in
 picoseconds.
 
-| Grade | Core clock | Build | Sign-off configuration |
+The product is release 1.2: release 1.1 of each grade with one interrupt cause added as an
+ECO on its routed database. `CTRL.PARITY_IRQ_EN` (bit 4) and `STATUS.PARITY_ERROR`
+(bit 10) let a parity error or a double way match in the caches raise `apb_irq`
+([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst), Release 1.2). The
+frozen RTL and scripts of release 1.1 rebuild each base; the change is `eco/rtl.patch`,
+`eco/tb.patch` and `flow/eco1.tcl`.
+
+| Grade | Core clock | Release 1.2 (ECO) | Base (release 1.1) |
 |---|---|---|---|
-| 1.06 GHz | 943 ps | `make ...` in `build/` | `signoff/sohag_acu.toml` |
-| 1.15 GHz | 870 ps | `make ... GRADE=1g15` in `build/1g15/` | `signoff/sohag_acu_1g15.toml` |
+| 1.06 GHz | 943 ps | `make eco-signoff` in `build/eco/`, `signoff/sohag_acu_eco1.toml` | `make signoff` in `build/`, `signoff/sohag_acu.toml` |
+| 1.15 GHz | 870 ps | `make eco-signoff GRADE=1g15` in `build/1g15/eco/`, `signoff/sohag_acu_1g15_eco1.toml` | `make signoff GRADE=1g15` in `build/1g15/`, `signoff/sohag_acu_1g15.toml` |
 
 ![Routed layout of the 1.06 GHz grade](runs/route.png)
 
-Both grades are signed off (SIGNOFF PASS) as release 1.1 on 3f9d6c1, from whole and
-`--release` runs in one fresh clone with an empty `build/`
-([runs/release_1_1.rst](runs/release_1_1.rst)). The latest whole rebuild, `make
-signoff-all` on bed2477 (runs rel11i-106 and rel11i-1g15, with the hand-off read-back of
-the GDS), passed for both grades with every figure of the release but the mutant counts,
-and its routed layouts are byte for byte those of rel11h on 39ed227. Release 1.1 takes two changes
-beside the grade's build. The violation
-log takes access-control denies ahead of malformed requests in the same cycle, which the
-bench's conflicts run needs at 870 ps. Each scan chain starts on its earliest clock
-leaf, because chain heads count as port registers and had stood up to 50 ps above their
-mean ([runs/log_priority.rst](runs/log_priority.rst)).
+Release 1.2 is signed off in both grades. In one fresh clone of 925fc20 with an empty
+`build/`, `make signoff-all` (run rel12a, 3 hours 40 minutes) rebuilt both bases to the
+routed DEFs of release 1.1 and gave SIGNOFF PASS for all four configurations, with every
+own check, the hold cell and root gate reports, the hand-off read-back of both ECOs and
+the mutant proofs passing; the `--release` runs of both ECO configurations on the same
+build then gave SIGNOFF PASS with 30 checks each
+([runs/release_1_2.rst](runs/release_1_2.rst)).
+The ECO of each grade is recorded in [runs/eco1.rst](runs/eco1.rst), with a picture of
+its region ([1.06 GHz](runs/eco1_region.png), [1.15 GHz](runs/eco1_region_1g15.png)).
+Release 1.1 of both grades is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Targets and measured results
 
 Timing and power are at SS (0.63 V, 100 C) with extracted parasitics unless a row says
 otherwise. Figures that rest on the SRAM macros use their single typical view and are
-estimates. The figures are from runs rel11i-106 and rel11i-1g15 on bed2477
-([runs/release_1_1.rst](runs/release_1_1.rst)), measured by the sign-off command or, where
-the Source column says so, by the project's checks on the run's layout. Every figure
-equals runs rel11c to rel11h but the mutant counts, and all but the mutant counts equal
-the release run rel11b. Whole runs count the extra benches in the mutant check. The
-release runs' mutant counts, which count the locked bench alone, are from 511729c.
+estimates. The figures are those of the ECO runs rel12a-106-eco1 and rel12a-1g15-eco1 on
+925fc20 ([runs/release_1_2.rst](runs/release_1_2.rst)), measured by the sign-off command
+or, where the Source column says so, by the project's checks on the run's layout. A base
+figure of release 1.1 (runs rel12a-106 and rel12a-1g15, equal to rel11i) follows in
+parentheses where the ECO's differs.
 
-| Target | Limit | 1.06 GHz, rel11i-106 | 1.15 GHz, rel11i-1g15 | Source | State |
+| Target | Limit | 1.06 GHz ECO, rel12a-106-eco1 | 1.15 GHz ECO, rel12a-1g15-eco1 | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup | 943 or 870 ps, every mode, SS and FF | +23.3 ps (func), +24.5 ps (mbist) | +24.4 ps (func), +23.6 ps (mbist) | sign-off | met, met |
-| Hold | every mode, FF and SS | +10.9 ps (func and shift at FF) | +10.2 ps (every mode at FF) | sign-off | met, met |
-| Root clock-gate enables | met at SS | 62.8 ps least (lane 0 gate), datapath gate 100.7 ps | 61.8 ps least (lane 2 gate), datapath gate 67.9 ps | `make root-gates` | met, met |
-| Port register skew | at most 5% of the period | 18.5 of 47.2 ps | 17.6 of 43.5 ps | sign-off | met, met |
-| Placed instances | about 50,000 | 53,806 | 54,344 | sign-off | met, met |
+| Core clock, setup | 943 or 870 ps, every mode, SS and FF | +23.3 ps (func) | +24.3 ps (func), +22.2 ps (mbist) (+24.4, +23.6) | sign-off | met, met |
+| Hold | every mode, FF and SS | +10.9 ps (func and shift at FF) | +7.5 ps (every mode at FF) (+10.2) | sign-off | met, met |
+| Root clock-gate enables | met at SS | 62.8 ps least (lane 0 gate), datapath gate 99.6 ps (100.7) | 61.6 ps least (lane 2 gate) (61.8), datapath gate 67.8 ps (67.9) | `make root-gates` | met, met |
+| Port register skew | at most 5% of the period | 18.5 of 47.2 ps | 17.3 of 43.5 ps (17.6) | sign-off | met, met |
+| Placed instances | about 50,000 | 53,827 (53,806) | 54,371 (54,344) | sign-off | met, met |
 | Die area (locked at RTL freeze) | at most 28,670 um2 | 28,666 um2 | 28,666 um2 | sign-off | met, met |
-| Utilisation at RTL freeze | 53% | 54.23% placed | 54.32% placed | own check | met, met |
+| Utilisation at RTL freeze | 53% | 54.23% placed (base) | 54.32% placed (base) | own check | met, met |
+| ECO: cells moved | 0 | 0 | 0 | sign-off `[frozen]` | met, met |
+| ECO: base cells removed | only those listed, with their reason | 1 (the D pin gate of `bus_rdata[4]`) | 2 (the D pin gates of `bus_rdata[4]` and `bus_rdata[10]`) | sign-off `[frozen]` | met, met |
+| ECO: cells added | at most 44, twice the estimate of 22 | 22 | 29, 3 of them hold buffers | sign-off `[frozen]` | met, met |
+| ECO: nets rerouted | recorded | 66 | 109 | sign-off `[frozen]` | recorded |
+| ECO: ports, pins, pin order, outline | unchanged | 0 changes | 0 changes | sign-off `[frozen]` | met, met |
 | Throughput | 4 checks a cycle (400 per 100) | 400 | 400 | sign-off bench | met, met |
 | Hit latency | at most 7 cycles (the bench checks 5) | 5 | 5 | sign-off bench | met, met |
 | SRAM chip enables in idle cycles (locked) | 0 | 0 (RTL), 0 (routed netlist) | 0 (RTL), 0 (routed netlist) | sign-off bench; own check | met, met |
 | SLVT share | at most 25% of instances | 3.59% | 3.07% | own check | met, met |
-| Standard-cell leakage (own budget) | at most 1.0 mW at SS | 0.43 mW | 0.43 mW | own check | met, met |
+| Standard-cell leakage (own budget) | at most 1.0 mW at SS | 0.43 mW | 0.44 mW (0.43) | own check | met, met |
 | Static IR drop | at most 2.4% per rail at full_load | 1.52% | 1.64% | sign-off ([map](runs/ir_drop.rst)) | met (estimate), met (estimate) |
 | Idle standard-cell power | at most 15% of full_load | 3.3% | 3.1% | own check | met, met |
 | One-lane standard-cell power | at most 40% of full_load | 33.1% | 33.3% | own check | met, met |
-| Scan chains | 16 chains shift | 16 of 16 | 16 of 16 | own check | met, met |
+| Scan chains | 16 chains shift, core chains within one flop | 16 of 16, 654 to 655 flops | 16 of 16, 654 to 655 flops | own check | met, met |
 | Control outputs known after reset | none unknown | 0 of 2,892 samples | 0 of 2,892 samples | own check | met, met |
 | Bench runs on RTL and both netlists | every run passes | 16 of 16 bench, 24 of 24 gate-level | 16 of 16 bench, 24 of 24 gate-level | sign-off | met, met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20: mutant 104 unsettled by the check's proof (20 of 20 in rel11g and rel11h; release run on 511729c, locked bench alone: 29 of 30, 19 of 20) | 30 of 30, 19 of 20: mutant 104 unsettled (20 of 20 in rel11g; release run on 511729c, locked bench alone: 29 of 30, 19 of 20) | sign-off | met, met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (release run, ECO bench alone: 28 of 30, 20 of 20) | 29 of 30, 20 of 20: the lane 1 parity event mutant was unsettled by the check's proof (release run, ECO bench alone: 28 of 30, 20 of 20) | sign-off | met, met |
 | Coverage | 90% of lines and branches | 99.2%, 98.7% | 99.2%, 98.7% | sign-off | met, met |
-| Equivalence | RTL to both netlists | passed, 5 of 30,674 points by random cycles | passed, 5 of 30,674 points by random cycles | sign-off | met, met |
+| Equivalence | RTL to both netlists | passed, 5 of 30,680 points by random cycles | passed, 5 of 30,680 points by random cycles | sign-off | met, met |
 | Clock-domain crossings | every crossing listed with its scheme | 84, all listed | 84, all listed | sign-off | met, met |
 | DRC, LVS, routing | no class beyond a stock block's | 0 router violations, 0 DRC violations judged | 0 router violations, 0 DRC violations judged | sign-off | met, met |
 
-Power of the three bench runs on the routed netlist with the sign-off run's SS parasitics
-(own check), each at its grade's clock. The macro column is the specification's power per
-active macro at the measured chip-enable rate (3.0 and 1.8 mW at 943 ps, 3.25 and 1.95 mW
-at 870 ps, for a 256x64 and a 256x32 macro), so it and the total are estimates
-([doc/integration.rst](doc/integration.rst)).
+Power of the three bench runs on the ECO's routed netlist with the sign-off run's SS
+parasitics (own check), each at its grade's clock. The macro column is the
+specification's power per active macro at the measured chip-enable rate (3.0 and 1.8 mW at
+943 ps, 3.25 and 1.95 mW at 870 ps, for a 256x64 and a 256x32 macro), so it and the total
+are estimates ([doc/integration.rst](doc/integration.rst)). The standard-cell power of
+the ECO netlists is that of the base to within 0.001 mW.
 
 | Grade | Run | Standard cells | Macros (estimate) | Total (estimate) | Ratio to full load |
 |---|---|---|---|---|---|
@@ -79,15 +90,16 @@ at 870 ps, for a 256x64 and a 256x32 macro), so it and the total are estimates
 | 1.15 GHz | one_lane | 5.71 mW | 8.5 mW | 14.2 mW | 33.3% |
 | 1.15 GHz | full_load | 17.13 mW | 33.8 mW | 50.9 mW | 100% |
 
-The 1.15 GHz grade closed with the layout flow of the 1.06 GHz grade. Synthesis maps
-for the grade's clock, and the root-gate enables that the plan named as the grade's
-first hazard kept 61.8 ps or more without an RTL change. The worst setup paths of both
-grades are input paths whose port budgets count from the mean clock arrival, with hold
-cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,243
-(6.0% of the cells) in the 1.06 GHz grade and 2,711 (5.0%) in the 1.15 GHz grade
-([runs/hold_repair.rst](runs/hold_repair.rst),
-[runs/grade_1g15.rst](runs/grade_1g15.rst)). The worst paths and what limits them are in
-[runs/worst_paths.rst](runs/worst_paths.rst) and
+The ECO kept the closure of release 1.1. It adds its cells beside their drivers, takes
+its new read bits into the gates that drive the read data registers rather than behind
+them, and repairs only the paths that it touches, so the worst setup and hold paths are
+those of the base. The 1.15 GHz ECO needed three hold buffers on a new scan path. The
+worst setup paths of both grades are input paths whose port budgets count from the mean
+clock arrival, with hold cells for the same ports' minimum input delay of 0 on them. Hold
+cells number 3,243 (6.0% of the cells) in the 1.06 GHz grade and 2,714 (5.0%; 2,711 in the base) in the
+1.15 GHz grade ([runs/hold_repair.rst](runs/hold_repair.rst),
+[runs/grade_1g15.rst](runs/grade_1g15.rst)). The worst paths of the base and what limits
+them are in [runs/worst_paths.rst](runs/worst_paths.rst) and
 [runs/worst_paths_1g15.rst](runs/worst_paths_1g15.rst).
 
 ### What sign-off leaves out or estimates
@@ -102,6 +114,11 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
   macro power and the IR drop are estimates.
 - Power activity comes from simulations without cell delays, so glitch power is left out.
 - IR drop is static, with ideal supplies at the bump points.
+- The ECO's frozen check does not count fill. The ECO takes fill out around its new cells
+  and fills the rows again, which `runs/eco1.rst` records.
+- The ECO's layout is judged by the same checks as the base. Its own equivalence runs (the
+  flow's, before sign-off) compare the ECO netlists with the patched RTL with `scan_en` and
+  `test_mode` at 0, as sign-off's do.
 
 ### Open
 
@@ -113,8 +130,11 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
 - The mutant check's proof settles mutant 104 (the miss unit's held fill kind inverted
   on its hold path) in some runs and not in others on the same RTL, and an unsettled
   mutant counts as a survivor: both release runs on 511729c, rel11h-1g15 and both grades
-  of rel11i gave 19 of 20 in control for it. `make mutant-proofs` now proves that it changes no output of the miss unit
+  of rel11i gave 19 of 20 in control for it, and all four configurations of rel12a 20 of
+  20. `make mutant-proofs` proves that it changes no output of the miss unit
   ([doc/testbench.rst](doc/testbench.rst)); the sign-off check does not read that proof.
+  The lane 1 parity event mutant of the clock control behaves the same way in the ECO
+  configurations (below).
 - The bench's unknown-value check on `verdict_valid` acts only in a four-state
   simulation, and the sign-off bench is two-state. `make own-checks` runs the four-state
   reset check on the netlist.
@@ -125,6 +145,16 @@ cells for the same ports' minimum input delay of 0 on them. Hold cells number 3,
   reads the GDS against the abstract only (top cell, outline, pins, supply shapes, cell
   layouts), not against the DEF or the netlist
   ([runs/handoff_views.rst](runs/handoff_views.rst)).
+- The ECO bench (`eco/tb.patch`) has these known gaps. Its case of an event and a
+  clearing write of `PARITY_ERROR` in one cycle finds the write's cycle through
+  `LOG_OVERFLOW`, so it rests on that flag's own priority being right. It checks the
+  latency of the new interrupt cause as an upper bound only. It does not reach the flag
+  while `PARITY_COUNT` is saturated, aims no two parity events at one cycle, and the reset
+  bench's sweeps do not read the new bits ([doc/testbench.rst](doc/testbench.rst)).
+- At a release the ECO bench alone binds, and two mutants survive it: mutant 23, which
+  the QP bank bench catches, and lane 1's parity event stuck at 0 in the register clock
+  enable, which the whole run's proof settled and the release run's did not. `make
+  mutant-proofs` proves that it changes no gate enable.
 - `make flow-check-probes` shows ten checks of the layout flow stopping on a bad input in
   both grades. The grid half of the supply check was made to fail only in its form before
   detailed placement, and it stops by the router's own error
