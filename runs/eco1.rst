@@ -254,6 +254,44 @@ Both ECO configurations gave SIGNOFF PASS in the whole run rel12a on 925fc20
      - 
      - 109
 
-The 1.15 GHz hold figure moved because the input budget of ``scan_in[15]`` counts from the
-mean ``pclk`` arrival at the port registers, which is 2.7 ps earlier in the ECO layout; the
-path itself is unchanged (``runs/release_1_2.rst``).
+Hold at 1.15 GHz
+----------------
+
+The 1.15 GHz hold figure moved because the port budgets of the APB inputs count from
+another reference register in the ECO layout. The worst hold path (``scan_in[15]`` to
+``u_apb_bridge.bus_addr[10]``) and its capture clock are those of the base. We read the
+``pclk`` latency of all 91 ``pclk`` registers from the FF parasitics of rel12a-1g15 and
+rel12a-1g15-eco1 with OpenSTA, as the constraints measure it (midway between early and
+late arrival), and compared the leaf nets' extracted capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at FF
+     - Base
+     - ECO
+   * - Mean ``pclk`` latency of the registers
+     - 68.216 ps
+     - 68.228 ps
+   * - ``clknet_leaf_3_pclk`` capacitance
+     - 3.90 fF
+     - 4.31 fF
+   * - Its coupling to ``u_registers._2281_``
+     - 0.00 fF
+     - 0.72 fF
+   * - ``u_apb_bridge.prdata_q[2]`` against the mean
+     - +0.79 ps, nearest
+     - +1.13 ps
+   * - ``u_apb_bridge.bus_wdata[0]`` against the mean
+     - -1.05 ps
+     - -1.06 ps, nearest
+
+``u_registers._2281_`` is one of the ECO's rerouted nets, and its new wire runs beside
+the ``pclk`` leaf that clocks ``prdata_q[2]``, ``prdata_q[22]``, ``prdata_q[23]`` and the
+first stage of the core-to-APB synchroniser. Those four registers arrive 0.29 to 0.36 ps
+later, so ``prdata_q[2]`` is no longer the register nearest the mean, and the reference
+moves to ``bus_wdata[0]``, whose early arrival at FF is 2.7 ps earlier (61.7 against
+64.4 ps). Every APB input then has 2.7 ps less hold slack, and no other net of the
+``pclk`` tree changed. The nearest register is a discrete choice, so a shift of a few
+tenths of a picosecond can move every APB budget by the spread of arrivals around the
+mean. The 7.5 ps left at FF is within the limit, so we kept the ECO as routed.

@@ -113,15 +113,16 @@ The 1.15 GHz ECO's sign-off lines::
     CHECK xcheck PASS 0_unknown_of_2892 0_unknown
 
 Its worst hold path is the base's, from ``scan_in[15]`` to the head of the ``pclk`` chain,
-with 2.7 ps less slack. The path's own delays are unchanged. The input delay counts from
-the mean ``pclk`` arrival at the port registers, and that mean is 2.7 ps earlier at FF in
-the ECO layout (61.7 against 64.4 ps)::
+with 2.7 ps less slack. The path's own delays and its capture clock are unchanged. The
+input delay counts from the register whose ``pclk`` arrival lies nearest the mean, and
+that register is another one in the ECO layout, 2.7 ps earlier at FF::
 
     base  0.0644 ^ u_apb_bridge.prdata_q[2]$_DFF_P_/CLK ... 0.0102   slack (MET)
     ECO   0.0617 ^ u_apb_bridge.bus_wdata[0]$_DFFE_PP_/CLK ... 0.0075   slack (MET)
 
-We have not traced which of the 109 rerouted nets moved it. The worst setup path is the
-base's (``walk_fill_data[63]``), 1.4 ps worse in mbist. The ECO's repair round added three
+The cause is one rerouted net of the ECO (``runs/eco1.rst``, Hold at 1.15 GHz).
+
+The worst setup path is the base's (``walk_fill_data[63]``), 1.4 ps worse in mbist. The ECO's repair round added three
 hold buffers, so the hold report counts 2,714 cells against the base's 2,711, and the
 root gates keep 61.6 ps or more at SS. The whole run's mutant check left the lane 1 parity
 event mutant unsettled (29 of 30), as its release run on the 1.06 GHz grade did.

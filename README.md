@@ -93,7 +93,9 @@ the ECO netlists is that of the base to within 0.001 mW.
 The ECO kept the closure of release 1.1. It adds its cells beside their drivers, takes
 its new read bits into the gates that drive the read data registers rather than behind
 them, and repairs only the paths that it touches, so the worst setup and hold paths are
-those of the base. The 1.15 GHz ECO needed three hold buffers on a new scan path. The
+those of the base. The 1.15 GHz ECO needed three hold buffers on a new scan path. Its hold figure is 2.7 ps
+below the base's because one rerouted net couples onto a `pclk` leaf, which moves the
+reference register of the APB port budgets ([runs/eco1.rst](runs/eco1.rst)). The
 worst setup paths of both grades are input paths whose port budgets count from the mean
 clock arrival, with hold cells for the same ports' minimum input delay of 0 on them. Hold
 cells number 3,243 (6.0% of the cells) in the 1.06 GHz grade and 2,714 (5.0%; 2,711 in the base) in the
