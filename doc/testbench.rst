@@ -506,7 +506,7 @@ Release 1.2 adds the parity interrupt as an ECO: ``CTRL.PARITY_IRQ_EN`` (bit 4),
 is this bench with ``eco/tb.patch`` applied, which ``make eco-src`` does on the copy in
 ``build/eco/src``. It keeps the twelve runs and their plusargs. One expectation changes,
 because ``CTRL`` now reads back 0x1E after the registers run writes 0xFFFF_FFFE. The other
-cases are added to four runs:
+cases are added to five runs:
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +524,10 @@ cases are added to four runs:
        ``apb_irq`` rises when ``PARITY_IRQ_EN`` is set. A write that clears
        ``PARITY_COUNT`` and a write of every other ``STATUS`` bit leave the flag set, and
        its own W1C clears the flag and the interrupt. A write of ``PARITY_COUNT`` then
-       leaves the flag clear. Then a parity event is swept over a clearing write, as
+       leaves the flag clear. Two planted QP parity errors reached by lanes 1 and 2 in
+       one cycle must raise ``PARITY_COUNT`` by exactly 2 and set the flag, and
+       ``apb_irq`` must rise at the third ``pclk`` edge after the core cycle that
+       follows them, not before. Then a parity event is swept over a clearing write, as
        described below.
    * - ``wake``
      - Before each of the four parity errors from stopped clocks the flag is cleared, with
@@ -537,6 +540,8 @@ cases are added to four runs:
      - Before the first core reset, a QP parity error under traffic sets the flag with
        ``PARITY_IRQ_EN`` set, and ``apb_irq`` must be high. After every core reset the flag
        reads 0, ``apb_irq`` is low and a refused write of 0x11 leaves ``CTRL`` at 0.
+   * - ``conflicts``
+     - QP lookups in QP bank 3 from one lane at a time, described below.
 
 The core cycle in which a register write takes effect cannot be seen at the ports, so the
 registers run marks it with a second W1C flag. It fills the log with malformed denies, so
@@ -576,6 +581,33 @@ from two cycles before that edge to two after. Both verdicts must come at their 
 edges, the outcomes must not fall from one trial to the next, the first must be 0, the
 last 2, and exactly one must be 1. The outcomes are 0 0 1 2 2 on the patched RTL at 943
 and 870 ps, and for seeds 1 to 14 at 870, 900, 943 and 1,000 ps.
+
+For the interrupt's latency, the two parity requests are placed so that the core edge
+after the flag is set falls 3 to 7 ns after a ``pclk`` edge. ``apb_irq`` must be low
+0.5 ns before the third ``pclk`` edge after that core edge and high 1 ns after it, so the
+check holds from both sides without a race between the clocks. A copy of the patched RTL
+without the bridge's output register, whose ``apb_irq`` rises one ``pclk`` edge early,
+failed the registers run at 943 and 870 ps with ``apb_irq high before the third pclk edge
+after the core cycle that follows PARITY_ERROR``.
+
+The conflicts run ends with QP lookups in QP bank 3 from one lane at a time, which the
+locked bench no longer reaches (mutant 23 in ``runs/qp_bank_bench.rst``). Five QPs lie in
+that bank at random indices other than 0, each with its own TD and page, and each pair
+first goes alone through its QP and page walks. The four lanes then take turns sending
+16 bursts of 1 to 6 requests back to back. Every lookup names another QP than the one
+before it, so bank 3's QP address register must load for the lane that is active. Every
+verdict must be an allow exactly 5 cycles after acceptance, except the first request of
+bursts 5 and 10, which carries another pair's TD and must be denied by its QP binding.
+The case takes about 700 cycles with its warm-up. On a copy with mutant 23 the conflicts
+run failed with 16 errors, the first of them::
+
+    ERROR at 10154.624 ns, cycle 10769: QP bank 3 lookup with lane 0 alone: request 6437 lane 0 tag 0x60 addr 0xc98ca132693c0 td 0x0061 qpn 0x5fdcbf len 5  read ended retry/miss, expected allow
+
+The patched bench still leaves these cases out. The case of an event and a clearing
+write in one cycle finds the write's cycle through ``LOG_OVERFLOW``, so it rests on that
+flag's own priority being right. No run reaches the flag while ``PARITY_COUNT`` is
+saturated, and the reset bench, which is not patched, does not read the new bits in its
+sweeps.
 
 We ran the patched bench on three changed copies of the patched register file, made once
 outside the make targets, and on the RTL of release 1.1:
@@ -657,6 +689,7 @@ What the bench does not reach:
 * The mutant check draws 30 mutants over all modules and, separately, 20 in control
   logic, the same in both grades. Mutant 23 survives the locked bench alone and is
   caught by the QP bank bench, which counts in whole runs but not at a release. The
+  patched bench of release 1.2 catches it in its conflicts run. The
   check's own proof settles mutants 4 and 104 as equivalent in some runs and not in
   others on the same RTL, and an unsettled one counts as a survivor. The counts of each
   run and the checks that mutants made sharper are in ``runs/mutants.rst``.

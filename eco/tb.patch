@@ -84,11 +84,12 @@
      wr(A_CTRL, 32'd0);
      wr(A_KEY_LO, 32'hA5C3_5A3C);
      expect_reg(A_KEY_LO, 32'hFFFF_FFFF, 32'hA5C3_5A3C, "CMD_KEY_LO read back");
-@@ -1018,6 +1044,132 @@
+@@ -1018,6 +1044,190 @@
      command_interrupt();
      log_cases();
      debug_cases();
 +    parity_interrupt();
++    parity_events_together();
 +    parity_clear_meets_event();
 +  endtask
 +
@@ -120,6 +121,63 @@
 +    if (apb_irq !== 1'b0) fail("apb_irq high after PARITY_ERROR was cleared");
 +    wr(A_PARITY, 32'd0);
 +    expect_reg(A_STATUS, 32'h1 << S_PARITY_ERROR, 32'd0, "PARITY_ERROR after a write that clears PARITY_COUNT");
++    set_enable(1, 32'h0);
++  endtask
++
++  // Two planted QP parity errors on lanes accepted in one cycle. The requests are placed so that the core edge
++  // after PARITY_ERROR is set falls 3 to 7 ns after a pclk edge, to leave no doubt about which pclk edge is
++  // the third one.
++  task automatic parity_events_together();
++    logic [39:0] pages [2];
++    logic [23:0] qps [2];
++    logic [31:0] parity_before;
++    int ids [2];
++    longint offer_cycle;
++    realtime irq_edge_ns;
++    realtime irq_phase;
++    realtime third_pclk_ns;
++    set_enable(1, 32'h10);
++    repeat (6) @(posedge pclk);
++    if (apb_irq !== 1'b0) fail("apb_irq high before two parity events in one cycle");
++    for (int slot = 0; slot < 2; slot++) begin
++      pages[slot] = fresh_page(slot, 16'h0020, 2'd2);
++      plant_qp_parity_error(2 + slot, 16'h0020, qps[slot]);
++      ids[slot] = new_request(1 + slot, make_addr(pages[slot], 12'h0), 16'h0020, qps[slot], 13'd8, 1'b0);
++      reqs[ids[slot]].once = 1;
++      reqs[ids[slot]].must = OUT_RETRY0;
++    end
++    rd(A_PARITY, parity_before);
++
++    // verdicts and PARITY_ERROR at edge offer_cycle + 6, core_irq one edge later
++    clk_wait(1);
++    offer_cycle = cycle + 2;
++    forever begin
++      irq_edge_ns = $realtime - 0.2 + (offer_cycle + 7 - cycle) * clk_period;
++      irq_phase = irq_edge_ns - pclk_phase;
++      irq_phase = irq_phase - pclk_period * $floor(irq_phase / pclk_period);
++      if (irq_phase > 3.0 && irq_phase < 7.0) break;
++      offer_cycle++;
++    end
++    third_pclk_ns = irq_edge_ns - irq_phase + 3.0 * pclk_period;
++    for (int slot = 0; slot < 2; slot++) queue_request(ids[slot], offer_cycle);
++    wait_done(ids[0], ids[1], 500, "two parity events in one cycle");
++    for (int slot = 0; slot < 2; slot++) begin
++      if (reqs[ids[slot]].final_edge != offer_cycle + 6)
++        fail($sformatf("planted parity error on lane %0d answered at edge %0d, planned %0d", 1 + slot,
++                       reqs[ids[slot]].final_edge, offer_cycle + 6));
++    end
++
++    // apb_irq rises exactly at the third pclk edge
++    #(third_pclk_ns - 0.5 - $realtime);
++    if (apb_irq !== 1'b0) fail("apb_irq high before the third pclk edge after the core cycle that follows PARITY_ERROR");
++    #(1.5);
++    if (apb_irq !== 1'b1) fail("apb_irq low after the third pclk edge after the core cycle that follows PARITY_ERROR");
++    expect_reg(A_PARITY, 32'hFFFF_FFFF, parity_before + 2, "PARITY_COUNT after two parity events in one cycle");
++    expect_parity_flag("two parity events in one cycle");
++    clear_parity_flag("two parity events in one cycle");
++    repeat (6) @(posedge pclk);
++    if (apb_irq !== 1'b0) fail("apb_irq high after PARITY_ERROR of two events was cleared");
++    wr(A_PARITY, 32'd0);
 +    set_enable(1, 32'h0);
 +  endtask
 +
@@ -217,7 +275,7 @@
    endtask
  
    task automatic command_interrupt();
-@@ -1233,8 +1385,10 @@
+@@ -1233,8 +1443,10 @@
      wait_init(what);
      expect_reg(A_STATUS, 32'h1 << S_RESET_FLAG, 32'h1 << S_RESET_FLAG, {what, ": RESET_FLAG"});
      if (apb_kept) expect_reg(A_BRIDGE, 32'h3, 32'h1, {what, ": CORE_RESET_SEEN"});
@@ -230,7 +288,7 @@
      wr(A_BRIDGE, 32'h1);
      wr(A_STATUS, 32'h1 << S_RESET_FLAG);
      set_enable(1, 32'h0);
-@@ -1257,6 +1411,21 @@
+@@ -1257,6 +1469,21 @@
      end
      clk_wait(300);
  
@@ -252,7 +310,7 @@
      // core reset alone in traffic, with requests left offered for the first cycle after initialisation
      core_reset_pulse(core_min);
      recover_after_core_reset("core reset in traffic", 1);
-@@ -1409,19 +1578,34 @@
+@@ -1409,19 +1636,34 @@
      expect_reg(A_DENY, 32'hFFFF_FFFF, before_deny + 1, "DENY_COUNT after a deny from stopped clocks");
      expect_reg(A_LOG_STATUS, 32'h1F, before_log + 1, "LOG_STATUS after a deny from stopped clocks");
  
@@ -289,7 +347,7 @@
      end
  
      // debug read
-@@ -1487,7 +1671,8 @@
+@@ -1487,7 +1729,8 @@
    task automatic after_test_mode(string what);
      wait_init(what);
      expect_reg(A_CTRL, 32'hFFFF_FFFF, 32'd0, {what, ": CTRL"});
@@ -299,3 +357,85 @@
      expect_reg(A_TRACKER, 32'hFFFF_FFFF, 32'd0, {what, ": TRACKER_STATUS"});
      expect_reg(A_KEY_LO, 32'hFFFF_FFFF, 32'd0, {what, ": CMD_KEY_LO"});
      expect_reg(A_KEY_HI, 32'hFFFF_FFFF, 32'd0, {what, ": CMD_KEY_HI"});
+@@ -1591,6 +1834,9 @@
+     // parity purges beside a stream on the other cache's bank
+     parity_purge_beside_stream(td);
+ 
++    // QP lookups in bank 3 with one lane active at a time
++    qp_bank3_one_lane();
++
+     // malformed lengths at both ends of a page, and the reserved TD
+     drain_log();
+     wr(A_STATUS, 32'h1 << S_LOG_OVERFLOW);
+@@ -1678,6 +1924,71 @@
+       fail($sformatf("PARITY_COUNT went from %0d to %0d over eight planted errors", parity_before, parity_after));
+   endtask
+ 
++  // With one lane active, bank 3's QP address register loads only because that lane asks for the bank.
++  // Each lookup names another index than the lookup before it, so a missed load reads the wrong entry.
++  task automatic qp_bank3_one_lane();
++    logic [23:0] qps [5];
++    logic [39:0] pages [5];
++    logic [15:0] tds [5];
++    int previous;
++    int id;
++    int first_id;
++    longint start;
++    start = cycle;
++
++    // Index 0 is left out, because the register also holds 0 after a load with no lane selected.
++    qp_index_used[3][0] = 1;
++    for (int pair = 0; pair < 5; pair++) begin
++      tds[pair] = 16'h0060 + 16'(pair);
++      qps[pair] = fresh_qp(3, tds[pair]);
++      pages[pair] = fresh_page(pair % 4, tds[pair], 2'd2);
++      issue_and_wait(pair % 4, make_addr(pages[pair], 12'h0), tds[pair], qps[pair], 13'd64, 1'b0, -1, OUT_ALLOW,
++                     "QP bank 3 warm-up", id);
++    end
++    while ((walk_pend.size() > 0 || walk_fill_busy) && cycle < watchdog_cycles) clk_wait(1);
++    wait_lanes_idle(500);
++    clk_wait(20);
++
++    // bursts on each lane in turn
++    exact_latency_lanes = 4'b1111;
++    previous = -1;
++    first_id = reqs.size();
++    for (int burst = 0; burst < 16; burst++) begin
++      int lane;
++      int length;
++      int burst_id;
++      lane = burst % LANES;
++      length = rnd_range(1, 6);
++      burst_id = reqs.size();
++      for (int count = 0; count < length; count++) begin
++        int pick;
++        int td_pick;
++        pick = (previous + 1 + rnd(4)) % 5;
++        td_pick = pick;
++
++        // the first request of bursts 5 and 10 carries another pair's TD
++        if (count == 0 && (burst == 5 || burst == 10)) td_pick = (pick + 1 + rnd(4)) % 5;
++        id = new_request(lane, make_addr(pages[pick], 12'(64 * rnd(64))), tds[td_pick], qps[pick],
++                         13'(rnd_range(1, 64)), 1'(rnd(2)));
++        reqs[id].once = 1;
++        queue_request(id, cycle);
++        previous = pick;
++      end
++      wait_done(burst_id, reqs.size() - 1, 200, "QP bank 3 lookups on one lane");
++      for (int slot = burst_id; slot < reqs.size(); slot++) begin
++        int expected;
++        expected = (reqs[slot].td == table_qp_td(reqs[slot].qpn)) ? OUT_ALLOW : OUT_DENY0;
++        if (reqs[slot].done && reqs[slot].final_outcome != expected)
++          fail($sformatf("QP bank 3 lookup with lane %0d alone: %s ended %s, expected %s", lane, describe(slot),
++                         outcome_name(reqs[slot].final_outcome), outcome_name(expected)));
++      end
++      clk_wait(rnd(12));
++    end
++    exact_latency_lanes = 4'b0000;
++    $display("QP bank 3 lookups on one lane: %0d requests, %0d cycles with the warm-up", reqs.size() - first_id,
++             cycle - start);
++  endtask
++
+   // LIVELOCK RUN
+   task automatic run_livelock();
+     int ids [3];
