@@ -118,6 +118,31 @@ proof leaves unsettled counts as a survivor.
      - 19 of 20
      - 104 unsettled (locked bench alone 96.7% and 95%)
 
+   * - rel12a-106-eco1-release, rel12a-1g15-eco1-release
+     - 925fc20
+     - ECO, release run
+     - 28 of 30
+     - 20 of 20
+     - 23, and 5 unsettled
+
+   * - rel12b-106-eco1
+     - d3229ff
+     - ECO with the QP bank 3 case, release run
+     - 29 of 30
+     - 20 of 20
+     - 5 unsettled
+
+   * - rel12b-1g15-eco1
+     - d3229ff
+     - ECO with the QP bank 3 case, release run
+     - 29 of 30
+     - 19 of 20
+     - 5 and 104 unsettled
+
+The ECO runs draw from the patched RTL and, at a release, count the ECO bench
+(``eco/tb.patch``) alone. Mutant 5 of that draw sets lane 1's parity event to 0 in the
+register clock enable, which ``make mutant-proofs`` proves changes no gate enable.
+
 The partial runs are ``signoff run ... --only bench,coverage,mutants`` (with lock and
 design for 83d6f80) on the working tree of that commit.
 
@@ -154,7 +179,10 @@ register loads when a lane wants another bank and not when a lane wants bank 3. 
 the log took access-control denies first, the conflicts run with seed 2 caught it
 (rel11-106). With the log priority no run of the locked bench does, in either grade
 (rel11b-106, rel11b-1g15). The QP bank bench catches it with every seed tried
-(``runs/qp_bank_bench.rst``).
+(``runs/qp_bank_bench.rst``). The locked bench cannot change, but the ECO bench of
+release 1.2 can, so d3229ff gives its conflicts run QP lookups in bank 3 from one lane
+at a time. That case caught mutant 23 with seed 2 in both grades of rel12b, where the
+ECO bench alone counts.
 
 Mutants 4 and 104
 -----------------

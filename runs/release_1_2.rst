@@ -4,9 +4,11 @@ Release 1.2
 Release 1.2 is the ECO of ``runs/eco1.rst`` on the routed databases of release 1.1, in both
 grades. It was judged in one fresh clone of 925fc20, beside a copy of the locked limits,
 with an empty ``build/``: ``make signoff-all ECO_SIGNOFF_FLAGS=--record`` (run rel12a),
-then a ``--release`` run of each ECO configuration on the same build. Commits after
-925fc20 change documents and run records only, and add the recorded figures of the two
-ECO configurations to ``runs/signoff.csv``.
+then a ``--release`` run of each ECO configuration on the same build. The commits up to
+b94d736 change documents and run records only, and add the recorded figures of the two
+ECO configurations to ``runs/signoff.csv``. d3229ff then adds cases to the ECO bench, and
+both ECO configurations passed their ``--release`` runs again in a fresh clone of it
+(run rel12b, below).
 
 rel12a on 925fc20
 -----------------
@@ -136,3 +138,56 @@ recorded (23 figures each), and both left the same two mutants as the release ru
 
 The ECO layouts of the clone are byte for byte those of the development build, so the
 region pictures in ``runs/`` show the released layouts.
+
+rel12b on d3229ff
+-----------------
+
+At a release the ECO bench alone binds, and in rel12a mutant 23 of the bank arbiter
+survived it. d3229ff adds QP lookups in QP bank 3 from one lane at a time to the
+conflicts run of ``eco/tb.patch``, and two parity events in one cycle with both bounds
+of the interrupt's latency to its registers run (``doc/testbench.rst``, Release 1.2
+bench). No other file that a configuration reads changed since 925fc20, so the bases
+were not judged again. In a fresh clone of d3229ff, beside a copy of the locked limits
+and with an empty ``build/``, we ran::
+
+    make eco-signoff GRADE= ECO_SIGNOFF_FLAGS=--release
+    make eco-signoff GRADE=1g15 ECO_SIGNOFF_FLAGS=--release
+
+Each rebuilt its base to the DEF of release 1.1, which the base check confirmed, laid out
+the ECO, and ran the whole ``--release`` sign-off, the own checks, the hold cell and root
+gate reports and the hand-off read-back. They took 3,478 s and 3,946 s and ended
+with exit status 0. Both ECO DEFs are byte for byte those of rel12a, and the record check
+found the figures of rel12a::
+
+    SIGNOFF PASS sohag_acu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sohag_acu_1g15_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mutants, all
+     - Mutants, control
+     - Mutant 23
+     - Survivors
+   * - rel12a-106-eco1-release
+     - 28 of 30 (93.3%)
+     - 20 of 20
+     - survived
+     - 23, and 5 (lane 1's parity event in the register clock enable)
+   * - rel12b-106-eco1
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - caught by ``test=conflicts,seed=2``
+     - 5
+   * - rel12b-1g15-eco1
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - caught by ``test=conflicts,seed=2``
+     - 5, and 104 in control (the miss unit's held fill kind)
+
+Mutant 5 changes no gate enable and mutant 104 no output of the miss unit, which ``make
+mutant-proofs`` proves (``doc/testbench.rst``). The check's own proof settled 104 in the
+1.06 GHz run and not in the 1.15 GHz run, on the same RTL, as in earlier runs. Bench,
+gate-level runs and coverage are as in rel12a (16 of 16, 24 of 24, 99.2% of lines and
+98.7% of branches), and every own check gave the figures of rel12a.

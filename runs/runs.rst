@@ -669,3 +669,35 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - 3.07%
      - 0.346
      - `eco1.rst <eco1.rst>`_
+   * - rel12b-106-eco1
+     - d3229ff
+     - ECO sign-off (whole, fresh clone, --release), SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.9
+     - 3,243
+     - 62.8 (lane 0)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,827
+     - 54.2% placed (base)
+     - 3.59%
+     - 0.341
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - rel12b-1g15-eco1
+     - d3229ff
+     - ECO sign-off (whole, fresh clone, --release), SIGNOFF PASS
+     - +22.2
+     - 0
+     - +7.5
+     - 2,714
+     - 61.6 (lane 2)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,371
+     - 54.3% placed (base)
+     - 3.07%
+     - 0.346
+     - `release_1_2.rst <release_1_2.rst>`_

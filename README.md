@@ -28,7 +28,11 @@ routed DEFs of release 1.1 and gave SIGNOFF PASS for all four configurations, wi
 own check, the hold cell and root gate reports, the hand-off read-back of both ECOs and
 the mutant proofs passing; the `--release` runs of both ECO configurations on the same
 build then gave SIGNOFF PASS with 30 checks each
-([runs/release_1_2.rst](runs/release_1_2.rst)).
+([runs/release_1_2.rst](runs/release_1_2.rst)). d3229ff adds cases to the ECO bench, one of
+which catches mutant 23 without the extra bench. In a fresh clone of d3229ff, `make
+eco-signoff ECO_SIGNOFF_FLAGS=--release` for each grade (run rel12b) rebuilt both bases to
+the same DEFs and gave SIGNOFF PASS with 30 checks for both ECO configurations, on ECO
+layouts byte for byte equal to those of rel12a, with every own check passing.
 The ECO of each grade is recorded in [runs/eco1.rst](runs/eco1.rst), with a picture of
 its region ([1.06 GHz](runs/eco1_region.png), [1.15 GHz](runs/eco1_region_1g15.png)).
 Release 1.1 of both grades is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
@@ -68,7 +72,7 @@ parentheses where the ECO's differs.
 | Scan chains | 16 chains shift, core chains within one flop | 16 of 16, 654 to 655 flops | 16 of 16, 654 to 655 flops | own check | met, met |
 | Control outputs known after reset | none unknown | 0 of 2,892 samples | 0 of 2,892 samples | own check | met, met |
 | Bench runs on RTL and both netlists | every run passes | 16 of 16 bench, 24 of 24 gate-level | 16 of 16 bench, 24 of 24 gate-level | sign-off | met, met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (release run, ECO bench alone: 28 of 30, 20 of 20) | 29 of 30, 20 of 20: the lane 1 parity event mutant was unsettled by the check's proof (release run, ECO bench alone: 28 of 30, 20 of 20) | sign-off | met, met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (release run rel12b-106-eco1, ECO bench alone: 29 of 30, 20 of 20) | 29 of 30, 20 of 20: the lane 1 parity event mutant was unsettled by the check's proof (release run rel12b-1g15-eco1, ECO bench alone: 29 of 30, 19 of 20) | sign-off | met, met |
 | Coverage | 90% of lines and branches | 99.2%, 98.7% | 99.2%, 98.7% | sign-off | met, met |
 | Equivalence | RTL to both netlists | passed, 5 of 30,680 points by random cycles | passed, 5 of 30,680 points by random cycles | sign-off | met, met |
 | Clock-domain crossings | every crossing listed with its scheme | 84, all listed | 84, all listed | sign-off | met, met |
@@ -128,7 +132,8 @@ them are in [runs/worst_paths.rst](runs/worst_paths.rst) and
   in both grades since the log priority went in. The QP bank bench catches it and counts
   in whole runs, but not at a release, where the locked bench alone binds (29 of 30).
   `make extra-bench-mutant` shows it failing on every seed of a mutant copy
-  ([runs/qp_bank_bench.rst](runs/qp_bank_bench.rst)).
+  ([runs/qp_bank_bench.rst](runs/qp_bank_bench.rst)). The ECO bench of release 1.2 catches
+  it in its conflicts run.
 - The mutant check's proof settles mutant 104 (the miss unit's held fill kind inverted
   on its hold path) in some runs and not in others on the same RTL, and an unsettled
   mutant counts as a survivor: both release runs on 511729c, rel11h-1g15 and both grades
@@ -147,16 +152,17 @@ them are in [runs/worst_paths.rst](runs/worst_paths.rst) and
   reads the GDS against the abstract only (top cell, outline, pins, supply shapes, cell
   layouts), not against the DEF or the netlist
   ([runs/handoff_views.rst](runs/handoff_views.rst)).
-- The ECO bench (`eco/tb.patch`) has these known gaps. Its case of an event and a
+- The ECO bench (`eco/tb.patch`) still leaves these cases out. Its case of an event and a
   clearing write of `PARITY_ERROR` in one cycle finds the write's cycle through
-  `LOG_OVERFLOW`, so it rests on that flag's own priority being right. It checks the
-  latency of the new interrupt cause as an upper bound only. It does not reach the flag
-  while `PARITY_COUNT` is saturated, aims no two parity events at one cycle, and the reset
-  bench's sweeps do not read the new bits ([doc/testbench.rst](doc/testbench.rst)).
-- At a release the ECO bench alone binds, and two mutants survive it: mutant 23, which
-  the QP bank bench catches, and lane 1's parity event stuck at 0 in the register clock
-  enable, which the whole run's proof settled and the release run's did not. `make
-  mutant-proofs` proves that it changes no gate enable.
+  `LOG_OVERFLOW`, so it rests on that flag's own priority being right. No run reaches the
+  flag while `PARITY_COUNT` is saturated, and the reset bench's sweeps do not read the new
+  bits ([doc/testbench.rst](doc/testbench.rst)).
+- At a release the ECO bench alone binds. Since d3229ff its conflicts run catches
+  mutant 23. Lane 1's parity event stuck at 0 in the register clock enable survives it,
+  and the check's proof settled it only in the whole run rel12a-106-eco1. In
+  rel12b-1g15-eco1 mutant 104 was unsettled too (19 of 20 in control). `make
+  mutant-proofs` proves that the first changes no gate enable and the second no output of
+  the miss unit.
 - `make flow-check-probes` shows ten checks of the layout flow stopping on a bad input in
   both grades. The grid half of the supply check was made to fail only in its form before
   detailed placement, and it stops by the router's own error
