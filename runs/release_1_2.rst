@@ -156,7 +156,8 @@ and with an empty ``build/``, we ran::
 Each rebuilt its base to the DEF of release 1.1, which the base check confirmed, laid out
 the ECO, and ran the whole ``--release`` sign-off, the own checks, the hold cell and root
 gate reports and the hand-off read-back. They took 3,478 s and 3,946 s and ended
-with exit status 0. Both ECO DEFs are byte for byte those of rel12a, and the record check
+with exit status 0. CI (``.ci/run`` with an empty ``HOME``) passed on d3229ff in another
+fresh clone in 1,355 s, beside the first of them. Both ECO DEFs are byte for byte those of rel12a, and the record check
 found the figures of rel12a::
 
     SIGNOFF PASS sohag_acu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
