@@ -228,8 +228,8 @@ the verdict:
    cause 0. A walk for the QP is requested as described under `Misses and fills`_.
 6. The QP is unbound (cached TD is 0xFFFF): deny, cause 0, log reason 2.
 7. The QP is bound to another TD: deny, cause 0, log reason 3.
-8. The page entry is missing (no valid way with the page's tag, a parity error in a
-   matching way, or both ways matching): retry, cause 0. A walk for the page is requested.
+8. The page entry is missing (no valid way with the page's tag, odd parity in such a
+   way, or two such ways): retry, cause 0. A walk for the page is requested.
 9. The page is unowned (state 0): deny, cause 0, log reason 4.
 10. The page is owned by another TD: deny, cause 0, log reason 5.
 11. The page state forbids the access (state 3, or state 1 with ``write``): deny, cause 0,
@@ -251,11 +251,17 @@ edge 5. The hit latency is therefore 5 cycles, against a bound of 7.
 Each lane accepts one request per cycle while the four lanes address different banks.
 A request needs its page bank (``page[1:0]``) and its QP bank (``qpn[1:0]``) in the
 same cycle. Banks are granted in one rotating lane order shared by all eight banks,
-after maintenance (fill writes, purges, initialisation, MBIST and debug access). A
-lane whose banks are not both free holds its request, and its ``req_ready`` falls.
-Every held request is granted within 4 cycles when no maintenance takes its banks.
-Malformed requests and requests answered by rule 3 need no bank and are never held
-for one.
+after maintenance (fills, purges, parity purges, initialisation, MBIST and debug
+access). A lane whose banks are not both free holds its request, and its ``req_ready``
+falls. Malformed requests and requests answered by rule 3 need no bank and are never
+held for one.
+
+A fill holds its bank in the cycle after it is taken, in every cycle in which it waits
+as the fill chosen to start next (see `Misses and fills`_), and in the cycle in which
+its write is registered or dropped. A purge, parity purge or debug access holds its
+bank from its request until it takes it. Every held request is granted within 4 cycles
+when no maintenance holds its banks, and each cycle in which maintenance holds one of
+them can add 4.
 
 Caches
 ------
@@ -361,15 +367,29 @@ high, and then:
    * - any other
      - written to the cache, and its slot is freed
 
-A page fill replaces the way that already holds its page, else an invalid way, else the
-way not protected (see below), else the way named by the bank's replacement bit, which
-then toggles. A page is never left in both ways. A QP fill replaces the entry at its
-index unless that entry is protected, in which case the fill is dropped and its slot
-freed.
+A page fill replaces the way that already holds its page, else an invalid way (way 0
+when both are), else the way not protected (see below), else the way named by the
+bank's replacement bit, which then toggles. A page is never left in both ways. A QP
+fill replaces the entry at its index unless that entry holds the protected request's
+QP and the fill is for another QP. Such a fill is dropped and its slot freed.
 
-The written entry takes effect for every stage C compare after the write reaches the
-macro, 5 cycles after the fill is taken plus any wait for an earlier fill on the same
-bank.
+A fill taken at edge t registers the read of its set at the bank at edge t+1 and its
+write at edge t+4. The write reaches the macro at edge t+5, and every stage C compare
+from edge t+6 on sees the entry. The slot is freed at the edge at which the write is
+registered. A fill dropped for a lock or a protected entry still reads its set, and its
+slot is freed at the edge at which its write would have been registered.
+
+The read of a fill is not registered:
+
+* while another fill of its set is in flight, from that fill's read to its write,
+* at an edge at which another fill of its bank registers or drops its write, or
+* while an invalidation purge of its bank is pending.
+
+Such a fill waits in its slot. Waiting fills start again one at a time, in a free
+order. The one chosen starts in the first cycle in which it can and no newly taken
+fill starts, and its read and write are later by the time it waited. Fills of one set
+are therefore written in the order in which they read it, which can differ from the
+order in which they were taken.
 
 Replacement protection
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -377,11 +397,16 @@ Replacement protection
 Two requests whose entries share a set could evict each other for ever. To avoid
 that, the miss unit protects one missed request at a time, taken in rotating lane
 order: the first lane in that order whose request got a miss retry while no protection
-is held. While protected, the request's QP entry and page entry are not replaced by
-fills of other keys. Protection ends when that lane's next verdict that is not a retry
-is given, when its page or QP is locked, or 1024 cycles after it began. Because any
-non-retry verdict of the lane ends it, progress is promised only to an engine that
-issues the refused request again before other requests on that lane.
+is held. While protected, the request's QP entry and page entry (the entry and the way
+that hold its QP and its page) are not replaced by fills of other keys.
+
+Protection begins at the edge at which the DMA engine samples the miss retry that takes
+it. It ends at the edge at which that lane's next verdict that is not a retry is
+sampled, at the edge N at which its page or QP is locked (see `Invalidation`_), or
+1024 cycles after it began. A miss retry registered before the edge at which
+protection ends does not take it. Because any non-retry verdict of the lane ends it,
+progress is promised only to an engine that issues the refused request again before
+other requests on that lane.
 
 Invalidation
 ------------
@@ -484,13 +509,13 @@ without an error. Bits not listed read 0.
    * - 0x03C
      - WALK_COUNT
      - RO, write clears
-     - walker requests issued
+     - walker requests taken by the walker
    * - 0x040
      - PARITY_COUNT
      - RO, write clears
      - verdicts decided by rule 5 or 8 because of a parity error (any QP word at the
-       index with odd parity, or a page way with odd parity whose tag matches) or a
-       double way match; the entry is then purged
+       index with odd parity, or a valid page way with the page's tag and odd parity) or
+       a double way match; the entry is then purged
    * - 0x044
      - LOG_STATUS
      - RO
@@ -630,10 +655,12 @@ After every core reset, and after every MBIST run, an initialisation pass writes
 every word of all twelve macros to zero (256 cycles). ``req_ready`` is low until it
 ends, and ``STATUS.INIT_DONE`` is set when it ends.
 
-Writing ``MBIST_CTRL.START`` sets ``MBIST_BUSY`` and drops ``req_ready`` on every lane at
-once. The controller waits until every accepted request has its verdict, every purge
-is done and every miss slot is freed (so the walker must answer outstanding misses),
-then runs March C- on all twelve macros in parallel::
+Writing ``MBIST_CTRL.START`` sets ``MBIST_BUSY`` at the edge after the one at which the
+write takes effect, and ``req_ready`` falls on every lane at the edge after that. A miss
+registered from the edge at which ``MBIST_BUSY`` is set takes no slot and issues no walk,
+and its retry is still given. The controller waits until every accepted request has its
+verdict, every purge is done and every miss slot is freed (so the walker must answer
+outstanding misses), then runs March C- on all twelve macros in parallel::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
@@ -664,15 +691,17 @@ Core reset (``rst_n`` alone):
 
 * ``req_ready`` falls in the cycle before the core logic enters reset, so no request is
   accepted by logic that is in reset. It is low from the second ``clk`` edge after
-  ``rst_n`` falls, and ``verdict_valid``, ``walk_req_valid`` and ``walk_fill_ready`` from
-  the third. A request accepted at the first edge is lost, as are accepted requests
-  whose verdict has not left. The DMA engines must share ``rst_n`` or drop their
-  outstanding requests on it.
+  ``rst_n`` falls, as are ``verdict_valid``, ``walk_req_valid`` and ``walk_fill_ready``.
+  A request accepted at the first edge is lost, as are accepted requests whose verdict
+  has not left. The DMA engines must share ``rst_n`` or drop their outstanding requests
+  on it.
 * The walker must share ``rst_n``. While the core is in reset ``walk_req_valid`` and
   ``walk_fill_ready`` are low.
 * Tracker, miss slots, counters, log, CTRL and the status flags are cleared and
-  ``STATUS.RESET_FLAG`` is set. The initialisation pass follows. Lanes then accept
-  requests and answer retry with cause 1 until firmware sets ``CTRL.ENABLE``.
+  ``STATUS.RESET_FLAG`` is set. The replacement bits select way 0, and the miss,
+  protection and log rotation pointers start at lane 0. The initialisation pass
+  follows. Lanes then accept requests and answer retry with cause 1 until firmware
+  sets ``CTRL.ENABLE``.
 * On the APB side ``BRIDGE_STATUS.CORE_RESET_SEEN`` is set and ``CORE_IN_RESET`` is high
   while the core is in reset. A transfer to a core register that is in progress when the
   core reset begins ends either normally or with ``apb_pslverr``. A transfer to a core

@@ -51,11 +51,12 @@ such a request as one that needs banks, and the lane then leaves stage A whether
 not it was granted, with its chip enables suppressed. A crossing request can therefore
 cost another lane one cycle, but it is never held.
 
-The logic is not reset while ``test_mode`` is high. ``req_ready``, ``walk_req_valid`` and
-``walk_fill_ready`` therefore fall at the first edge in test mode, and a pending walker
-request is dropped. Verdicts still in the pipeline would leave for up to six cycles,
-so ``verdict_valid`` is gated by ``test_mode`` at the port. Leaving test mode is a core
-reset.
+The logic is not reset while ``test_mode`` is high. The ``req_ready``, ``walk_req_valid``
+and ``walk_fill_ready`` registers therefore fall at the first edge in test mode, and a
+pending walker request is dropped. Verdicts still in the pipeline would leave for up
+to six cycles, and scan shift moves data through the handshake flops, so all four
+handshake outputs are also gated at the port by ``test_mode`` and by the core reset.
+Leaving test mode is a core reset.
 
 Module tree
 -----------
@@ -256,12 +257,13 @@ The interface leaves these points open. We chose:
 * ``CTRL.ENABLE`` for rule 3 is sampled when the request leaves stage A. A request
   that has read its banks is checked by the later rules even if the bit falls.
 * A QP parity error is odd parity of the QP word at the request's index, whatever its
-  valid bit and tag. A page parity error counts only in a way whose tag matches.
+  valid bit and tag. A page parity error counts only in a valid way whose tag matches.
 * ``parity_event`` is raised when rule 5 or rule 8 decides the verdict because of a
   parity error or a double way match. Rules 1 to 4 hide it.
 * After a parity error or double match the arbiter purges the entry (the QP entry, or
   the page ways that matched). It keeps one such purge at a time, taken in rotating
-  lane order, and a later retry that sees the error again asks again.
+  lane order, and takes the next in the cycle in which the kept one is granted. A later
+  retry that sees the error again asks again.
 * Misses are merged by key for each lane first. The first lane with a new miss after
   the lane served last takes the free slot, so a merged miss never blocks another
   lane's new one. Protection has its own pointer and goes to the first lane with a miss

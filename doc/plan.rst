@@ -154,7 +154,8 @@ Invalidation
 Before firmware changes a page's owner or a QP's binding, it locks the key with one APB
 command. The invalidation engine writes a tracker entry at some edge N, purges the
 matching set, and drains. A full tracker or a key that is already locked refuses the
-command (``STATUS.CMD_REFUSED``), and so does a core busy with initialisation or MBIST.
+command (``STATUS.CMD_REFUSED``). While the core initialises or runs MBIST, the ``CMD``
+write itself is refused with ``apb_pslverr``.
 
 The drain is a fixed wait for checks and a snapshot for misses:
 
@@ -172,11 +173,11 @@ Firmware updates its tables and unlocks. The snapshot closes the race in which t
 walker reads the old table and the fill arrives after the unlock and installs a stale
 owner. The miss unit also compares the tracker again when it allocates a slot, because a
 miss decided just before the lock but allocated after the snapshot would otherwise walk
-the old table unseen. A locked key never issues a miss. A fill compares the tracker when
-it is taken and in every cycle in which it asks for its write, so a fill that passed
-before the lock is either written ahead of the purge or dropped. The purge writes both
-ways of the set invalid in one bank cycle without reading them, so the other page of the
-set walks again once.
+the old table unseen. A locked key never issues a miss. A fill is compared with the
+tracker one stage ahead of its write, with a lock written at that edge matched too, so a
+fill that passed before the lock is either written ahead of the purge or dropped. The
+purge writes both ways of the set invalid in one bank cycle without reading them, so the
+other page of the set walks again once.
 
 This protocol is a main job of the block, so it is model-checked in Murphi ahead of the
 RTL of the tracker, miss unit and invalidation engine. The models use two lanes, one
@@ -327,8 +328,8 @@ initialisation, debug access to raw entries (needed to plant parity errors) and 
 
 MBIST runs at speed, started and read over APB:
 
-1. A write of ``MBIST_CTRL.START`` sets ``STATUS.MBIST_BUSY`` and drops ``req_ready`` on
-   every lane at once. The lane gates open for it.
+1. A write of ``MBIST_CTRL.START`` sets ``STATUS.MBIST_BUSY``, and ``req_ready`` then
+   falls on every lane one edge later. The lane gates open for it.
 2. The controller waits for ``pipeline_idle``, that is until every accepted request has
    its verdict, every purge is done and every miss slot is free. The walker must
    therefore answer outstanding misses.

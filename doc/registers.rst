@@ -43,10 +43,10 @@ request until it has seen ``bus_ack`` low.
      - two-stage synchroniser in the bridge
 
 At nominal clocks a core register transfer has 3 wait states when the bridge is idle,
-and one more when it follows another core transfer at once, because the bridge first
-waits for the previous acknowledge to fall. The core
-side takes two core cycles for an access (execute, then acknowledge) after its
-synchroniser, plus the time to ``dbg_done`` for a debug access.
+5 when it follows another core transfer at once and 4 after one idle ``pclk`` cycle,
+because the bridge first waits to see the previous acknowledge fall. The core side
+takes two core cycles for an access (execute, then acknowledge) after its synchroniser,
+plus the time to ``dbg_done`` for a debug access.
 
 The bus data registers on both sides are loaded only at the start of an access and
 have no reset. A reset of either domain therefore never changes data that the other
