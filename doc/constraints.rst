@@ -10,12 +10,12 @@ files are read by synthesis, by the layout flow and by sign-off.
 
    * - File
      - Contents
-   * - ``constraints/sohag_acu_func.sdc``
+   * - ``constraints/eco2/sohag_acu_eco2_func.sdc``
      - functional mode
-   * - ``constraints/sohag_acu_mbist.sdc``
-     - memory BIST and initialisation at speed
-   * - ``constraints/sohag_acu_shift.sdc``
-     - scan shift
+   * - ``constraints/eco2/sohag_acu_eco2_mbist.sdc``
+     - memory BIST and initialisation at speed, which reads the func file
+   * - ``constraints/eco2/sohag_acu_eco2_shift.sdc``
+     - scan shift, which reads ``constraints/sohag_acu_shift.sdc``
    * - ``constraints/sohag_acu_clocks.sdc``
      - clocks, uncertainty, derates
    * - ``constraints/sohag_acu_ports.sdc``
@@ -39,13 +39,13 @@ Modes
      - 943
      - 0
      - 0
-     - 0
+     - free
      - system
    * - mbist
      - 943
      - 0
      - 0
-     - 1
+     - free
      - system
    * - shift
      - 10000
@@ -54,18 +54,20 @@ Modes
      - free
      - tester, 5000
 
-The mbist mode differs from func only in the bank select of the BIST controller. That select is bit 1 of
-its state register (``u_mbist.state[1]``), which is high during the March run and during the initialisation
-pass. While it is high the arbiter grants no bank to lanes, fills, purges or debug accesses, so the BIST
-sources and the functional sources never drive the bank request registers in the same cycle. We hold the
-select low in func and high in mbist by case analysis. Each mode then times only the sources that can run in
-it, and the two modes together cover every path into the banks. Everything else is timed in both.
+Memory BIST runs in mission mode at the core period, so the mbist mode has the constraints of func and
+every path is timed in both. The BIST bank select is bit 1 of the BIST state register
+(``u_mbist.state[1]``), which is high during the March run and during the initialisation pass. It switches
+at full clock rate at every MBIST start and at the end of every initialisation pass, and through
+``bist_drive``, ``bist_hold`` and ``bist_wake`` it reaches the bank request registers of all twelve macros,
+the lane grants and ``req_ready``, the miss slot allocation, ``init_done`` and the enables of the datapath
+and MBIST root clock gates. It is therefore left free. A constant on it would start none of its paths, and
+no check reports such a path as missing, because a register whose D input is reached only by constants is
+not an unconstrained endpoint.
 
-Sign-off reads the layout flat, so the case analysis names the register's leaf pin. We use its QN pin,
-which the plain flop and its scan twin both have and which carries the complement of the select. The pin
-name ends in a wildcard because synthesis appends the register kind to the name. Synthesis reads the func
-file before the flops are mapped, so there the pin matches nothing (a warning) and the BIST paths are timed
-as well.
+The sign-off mode files stand in ``constraints/eco2``, since the routed layout is an ECO on the base. The
+mode files beside this document are the base's and stay as they are, so that the base layout rebuilds.
+They hold the select low in func and high in mbist by case analysis on its QN pin, which leaves every path
+from the register untimed, so no sign-off reads them.
 
 Clocks and margins
 ------------------
@@ -168,9 +170,6 @@ Exceptions
    * - case analysis 1 on ``test_mode`` and ``scan_en``
      - shift
      - the tester holds both high while the chains shift
-   * - case analysis on ``u_mbist.state[1]*/QN``, 1 in func and 0 in mbist
-     - func, mbist
-     - the BIST bank select is static within each mode (see Modes)
    * - ``set_max_delay`` of one core period with ``-ignore_clock_latency`` from ``rst_n`` and ``presetn``
      - all
      - both resets are asynchronous at the pins and get no input delay. The bound covers their paths into the
@@ -204,11 +203,11 @@ files of its own, which set the core period to 870 ps and then read the files ab
      - ``clk`` in func and mbist
      - Build
    * - 1.06 GHz
-     - ``constraints/sohag_acu_{func,mbist,shift}.sdc``
+     - ``constraints/eco2/sohag_acu_eco2_{func,mbist,shift}.sdc``
      - 943
      - ``make ...``, in ``build/``
    * - 1.15 GHz
-     - ``constraints/sohag_acu_1g15_{func,mbist,shift}.sdc``
+     - ``constraints/eco2/sohag_acu_1g15_eco2_{func,mbist,shift}.sdc``
      - 870
      - ``make ... GRADE=1g15``, in ``build/1g15/``
 

@@ -666,8 +666,10 @@ outstanding misses), then runs March C- on all twelve macros in parallel::
 
 with all-zero and all-one words. A macro fails when any read differs. The result
 goes to ``MBIST_RESULT``, ``MBIST_FAIL`` is the OR of its bits, and the initialisation
-pass follows. ``MBIST_BUSY`` falls and ``MBIST_DONE`` is set when that pass ends. Tracker
-locks survive MBIST; cache contents do not.
+pass follows. ``MBIST_BUSY`` falls, and ``MBIST_DONE`` and ``INIT_DONE`` are set, at the
+edge at which that pass ends, so a ``STATUS`` read sees ``MBIST_BUSY`` or ``MBIST_DONE``
+from the start of a run until firmware clears ``MBIST_DONE``. Tracker locks survive
+MBIST; cache contents do not.
 
 Resets
 ------

@@ -112,9 +112,11 @@ cycle on every macro at once:
      - 256
 
 The March test takes 2,560 cycles and the initialisation pass follows it at once with
-256 more. ``mbist_busy`` falls, ``init_done`` rises and ``mbist_done`` pulses 2,816
-cycles after the edge that first samples ``pipeline_idle`` high, which is about 2.7 us
-at 943 ps.
+256 more. ``mbist_busy`` falls and ``init_done`` rises 2,816 cycles after the edge that
+first samples ``pipeline_idle`` high, which is about 2.7 us at 943 ps. ``mbist_done``
+pulses in the cycle before, the last of the initialisation pass, so that the register
+file sets ``STATUS.MBIST_DONE`` at the edge at which the other two change and a
+``STATUS`` read always sees ``MBIST_BUSY`` or ``MBIST_DONE``.
 
 Read data of an access driven in cycle t is compared in cycle t+2, after the bank
 request registers and the macro. Each byte is compared against the expected word and
@@ -123,8 +125,8 @@ result during the initialisation pass, long before ``mbist_busy`` falls. A macro
 when any bit of any read differs from the expected all-zero or all-one word.
 
 ``bist_wake`` is high from reset or start until the initialisation pass ends, and also
-in the cycle of the start pulse and of ``mbist_done``, so that the stopped MBIST tree
-can take the start and clear the done pulse. In test mode ``bist_ce`` is held low.
+in the cycle of the start pulse, so that the stopped MBIST tree can take the start. In
+test mode ``bist_ce`` is held low.
 
 Register clock
 --------------
