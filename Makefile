@@ -33,6 +33,7 @@ include checks/checks.mk
 include tests/extra/extra.mk
 include tests/probes/flow_checks.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # CI
 # Each step stops the run on failure.
@@ -60,22 +61,24 @@ ci-grade:
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_RESULTS)/2_1_gpl.v
 	$(MAKE) ci-early
 
-# The ECO's bench on the patched RTL at 943 ps. Its layout needs the routed base, so CI leaves it to
-# make signoff.
+# The bench of the latest ECO on its patched RTL at 943 ps. Its layout needs the routed base, so CI
+# leaves it to make signoff.
 .PHONY: ci-eco
-ci-eco: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/ci/function
+ci-eco: eco2-src
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(ECO2_BUILD)/ci/function
 
 # SIGN-OFF
 # Every part runs before the result is judged, so that one failure does not hide another. Each grade's
-# ECO follows its base, whose routed layout it starts from.
+# ECOs follow its base, each starting from the routed layout of the one before.
 .PHONY: signoff handoff signoff-all
 signoff-all:
 	status=0; \
 	$(MAKE) signoff GRADE= || status=1; \
 	$(MAKE) eco-signoff GRADE= || status=1; \
+	$(MAKE) eco2-signoff GRADE= || status=1; \
 	$(MAKE) signoff GRADE=1g15 || status=1; \
 	$(MAKE) eco-signoff GRADE=1g15 || status=1; \
+	$(MAKE) eco2-signoff GRADE=1g15 || status=1; \
 	$(MAKE) mutant-proofs GRADE= || status=1; \
 	exit $$status
 

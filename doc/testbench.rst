@@ -627,6 +627,40 @@ outside the make targets, and on the RTL of release 1.1:
    * - release 1.1
      - random, registers, wake and resets
 
+Release 1.3 bench
+-----------------
+
+Release 1.3 makes ``MBIST_DONE`` set at the edge at which ``MBIST_BUSY`` falls and
+``INIT_DONE`` rises. Its bench is the release 1.2 bench with ``eco/eco2_tb.patch`` applied
+after it, which ``make eco2-src`` does on the copy in ``build/eco2/src``. It keeps the
+twelve runs and their plusargs, and the mbist run ends with the case below.
+
+After its first three MBIST runs the mbist run starts eight more, each waiting on one
+walk that the walker holds. E is the core edge at which the initialisation pass after
+the March test ends. In seven of these runs ``STATUS`` is read once, with the read's core
+access placed at one edge from E-4 to E+2. Reads before E must return ``MBIST_BUSY``
+alone (0x2 in bits 2:0) and reads from E on ``INIT_DONE`` with ``MBIST_DONE`` (0x5). Any
+other word, or a legal word on the wrong side of E, fails with the offset of the read.
+``MBIST_DONE`` is then cleared and ``STATUS`` must read 0x1.
+
+The bench does not look inside the block, so both edges are counted at the ports. E lies
+two edges before the held request is accepted again, because ``req_ready`` is a flop
+behind ``bist_hold``. A read's core access runs at the third ``clk`` edge after the
+``pclk`` edge at which the idle bridge samples its setup phase. The first run has no read
+and measures the edges from the fill to that acceptance (E is 2,821 edges after the fill).
+Each later run picks a setup edge at least 100 ps from any ``clk`` edge and releases the
+fill so that E falls the wanted number of edges before the access. A run fails if the
+fill is not taken at its planned edge or the access does not land on its edge, so the
+reads are shown to land on every edge from E-4 to E+2. The case adds 26,217 cycles to
+the mbist run.
+
+On the RTL of release 1.2 the mbist run fails at 943 and 870 ps with::
+
+    ERROR at 30163.928 ns, cycle 31987: end of MBIST, read at E+0: STATUS 0x00000001 shows neither MBIST_BUSY alone nor INIT_DONE with MBIST_DONE
+
+A copy of the patched RTL whose done pulse comes one edge too early, made once outside
+the make targets, fails it at E-1 with ``STATUS 0x00000006``.
+
 Figures
 -------
 

@@ -12,7 +12,11 @@ set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
 # ECO CELLS
 # The picture covers the added cells with a margin, and shows them highlighted over the base.
-set names [split [string trim [read [open $results/reports/eco1_cells.txt]]] "\n"]
+set cell_list eco1_cells.txt
+if {[info exists ::env(ECO_CELLS)]} {
+  set cell_list $::env(ECO_CELLS)
+}
+set names [split [string trim [read [open $results/reports/$cell_list]]] "\n"]
 set left 1e9
 set bottom 1e9
 set right -1e9
