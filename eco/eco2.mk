@@ -32,12 +32,13 @@ $(ECO2_SRC)/stamp: build/eco2/src_inputs.sha
 	touch $@
 
 # PATCHED SYNTHESIS
-# The same synthesis as the base, on the patched RTL, as the reference of the equivalence checks.
+# The same synthesis as the base, on the patched RTL, as the reference of the equivalence checks. It
+# reads the base's functional mode file, whose case analysis matches no pin before the flops are
+# mapped, so the BIST select's paths are timed there too.
 ECO2_SYNTH_DIR := $(ECO2_BUILD)/synth
 
 eco2-synth: $(ECO2_SRC)/stamp
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO2_DESIGN_JSON) STAMPS=$(ECO2_STAMPS) \
-		SYNTH_DIR=$(ECO2_SYNTH_DIR) SYNTH_SDC=$(ECO2_SDC) SDC_FILES="$(ECO2_SDC_FILES)"
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO2_DESIGN_JSON) STAMPS=$(ECO2_STAMPS) SYNTH_DIR=$(ECO2_SYNTH_DIR)
 
 # BASE CHECK
 # The ECO starts only from the routed layout of release 1.2. A rebuilt first ECO whose DEF differs from
