@@ -538,3 +538,35 @@ The two new registers are on different clocks. ``PARITY_IRQ_EN`` is on the contr
 with the rest of CTRL. The flag is on the gated clock of ``PARITY_COUNT``, which opens for
 parity events, bus execution and reset, because the control clock is stopped when a
 parity event arrives (``doc/microarchitecture.rst``, Unit gates).
+
+Release 1.3
+-----------
+
+Release 1.3 repairs two faults of release 1.2 in both grades, as one ECO on each grade's
+routed database of release 1.2.
+
+* ``STATUS.MBIST_DONE`` is set at the edge at which ``MBIST_BUSY`` falls and
+  ``INIT_DONE`` rises. The MBIST controller's done pulse comes in the last cycle of the
+  initialisation pass, one cycle ahead of the edge at which busy falls, and the register
+  file registers it into the flag as before. The W1C rule, the ``apb_irq`` latency,
+  ``req_ready`` and the register refusals are unchanged.
+* The paths of the BIST select register (``u_mbist.state[1]``) are timed and met in func
+  and mbist at SS and FF. Its mode files leave the select free (``doc/constraints.rst``,
+  Modes).
+
+The RTL change is ``eco/eco2_rtl.patch`` and the bench change ``eco/eco2_tb.patch``,
+applied after the patches of release 1.2 to a copy under ``build/eco2/src``.
+``flow/eco2.tcl`` opens the routed database of release 1.2, after make has compared its
+DEF with the SHA-256 recorded at that release:
+
+* The done register's address decode is exchanged for one of address 0xFE, three gates on
+  the address registers' inverted outputs.
+* The select register's loads that miss setup once it is timed get a driver of their own
+  beside the register, a buffer or an inverter by the parity of their path. The buffer
+  tree on the select was built while case analysis held it, so its critical loads could
+  sit behind a slow branch.
+* Timing repair may then add buffers and resize cells within their footprint, so that no
+  cell of release 1.2 moves, and it leaves the clock tree alone.
+
+We estimate 5 new cells, three for the decode and one driver for each polarity of the
+select's loads. No flop is added, so the scan chains stay as they are.
