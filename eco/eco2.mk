@@ -56,6 +56,23 @@ $(ECO2_STAMPS)/base.sha: $(ECO_RESULTS)/6_final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO2_BASE_DEF)
 	@echo "base layout $(ECO2_BASE_DEF) is the one of release 1.2"
 
+# BASE CHECK PROBE
+# A copy of release 1.2's DEF with one cell moved by one site, which the base check must stop on.
+ECO2_PROBE := $(ECO2_BUILD)/probe
+
+.PHONY: eco2-base-probe
+eco2-base-probe: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO2_PROBE)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.sub(r"(\+ PLACED \( )(\d+)( \d+ \) N ;)", lambda m: m.group(1) + str(int(m.group(2)) + 54) + m.group(3), text, count=1); \
+		assert moved != text; open(sys.argv[2], "w").write(moved)' $(ECO_RESULTS)/6_final.def $(ECO2_PROBE)/6_final.def
+	if $(MAKE) --no-print-directory eco2-base-check ECO2_BASE_DEF=$(ECO2_PROBE)/6_final.def ECO2_STAMPS=$(ECO2_PROBE)/stamps \
+		> $(ECO2_PROBE)/check.log 2>&1; then \
+		echo "the base check passed a moved base"; cat $(ECO2_PROBE)/check.log; exit 1; \
+	fi
+	grep 'ECO STOP' $(ECO2_PROBE)/check.log
+	@echo "the base check stopped on the moved base, as it must"
+
 # LAYOUT
 eco2-layout: $(ECO2_RESULTS)/6_final.odb
 
