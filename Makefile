@@ -123,9 +123,14 @@ handoff-manifest:
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff/full/report.json --design-json $(DESIGN_JSON)
 
 # Reads the hand-off folder as chip integration would. It needs a routed layout, so CI leaves it out.
+# The exported SDCs are compared with the mode files that the layout was timed with.
+HANDOFF_SOURCE_DIR = $(patsubst %/,%,$(dir $(FLOW_SDC)))
+HANDOFF_SOURCE_NAME = $(patsubst %_func.sdc,%,$(notdir $(FLOW_SDC)))
+
 handoff-check:
 	status=0; \
-	$(PYTHON) tests/handoff/check_sdc.py --handoff $(HANDOFF) --source-name $(GRADE_NAME) --out $(HANDOFF_CHECK)/sdc || status=1; \
+	$(PYTHON) tests/handoff/check_sdc.py --handoff $(HANDOFF) --constraints $(HANDOFF_SOURCE_DIR) \
+		--source-name $(HANDOFF_SOURCE_NAME) --out $(HANDOFF_CHECK)/sdc || status=1; \
 	$(PYTHON) tests/handoff/read_views.py --handoff $(HANDOFF) --design-json $(DESIGN_JSON) --out $(HANDOFF_CHECK)/views || status=1; \
 	$(PYTHON) tests/handoff/read_gds.py --gds $(HANDOFF)/$(FLOW_DESIGN).gds --lef $(HANDOFF)/$(FLOW_DESIGN).lef \
 		--design-json $(DESIGN_JSON) --out $(HANDOFF_CHECK)/gds || status=1; \
