@@ -3,7 +3,8 @@ Timing constraints
 
 Sohag-ACU is timed in three modes. Each mode has its own SDC file, which sets the few values that differ
 and sources the common parts. Times are in ps and loads in fF, the units of the ASAP7 libraries. The same
-files are read by synthesis, by the layout flow and by sign-off.
+files are read by the layout flow and by sign-off. Synthesis reads the base's func file (see Modes), whose
+case analysis on the BIST select matches no pin before the flops are mapped, so it times the same paths.
 
 .. list-table::
    :header-rows: 1
