@@ -62,6 +62,27 @@ sohag_acu_1g15_eco1,setup_slack_ns,0.022194
 sohag_acu_1g15_eco1,synth_cells,43456
 sohag_acu_1g15_eco1,timed_endpoints,64636
 sohag_acu_1g15_eco1,wire_length_um,592342
+sohag_acu_1g15_eco2,bench_checks_per_100_cycles,400
+sohag_acu_1g15_eco2,bench_hit_latency_cycles,5
+sohag_acu_1g15_eco2,bench_idle_chip_enable_cycles,0
+sohag_acu_1g15_eco2,bench_idle_end_ns,3305
+sohag_acu_1g15_eco2,bench_idle_start_ns,695
+sohag_acu_1g15_eco2,bench_load_end_ns,2959
+sohag_acu_1g15_eco2,bench_load_start_ns,1219
+sohag_acu_1g15_eco2,bench_sram_enables_per_100_cycles,1200
+sohag_acu_1g15_eco2,cell_area_um2,8430.77
+sohag_acu_1g15_eco2,core_area_um2,17894.7
+sohag_acu_1g15_eco2,die_area_um2,28666.4
+sohag_acu_1g15_eco2,excepted_endpoints,2068
+sohag_acu_1g15_eco2,exceptions,10
+sohag_acu_1g15_eco2,hold_slack_ns,0.007457
+sohag_acu_1g15_eco2,max_delays_ns,10.87
+sohag_acu_1g15_eco2,period_ns,0.87
+sohag_acu_1g15_eco2,power_mw,91.6052
+sohag_acu_1g15_eco2,setup_slack_ns,0.020671
+sohag_acu_1g15_eco2,synth_cells,43582
+sohag_acu_1g15_eco2,timed_endpoints,65466
+sohag_acu_1g15_eco2,wire_length_um,592374
 sohag_acu_eco1,bench_checks_per_100_cycles,400
 sohag_acu_eco1,bench_hit_latency_cycles,5
 sohag_acu_eco1,bench_idle_chip_enable_cycles,0
@@ -83,3 +104,24 @@ sohag_acu_eco1,setup_slack_ns,0.023299
 sohag_acu_eco1,synth_cells,43366
 sohag_acu_eco1,timed_endpoints,64640
 sohag_acu_eco1,wire_length_um,580167
+sohag_acu_eco2,bench_checks_per_100_cycles,400
+sohag_acu_eco2,bench_hit_latency_cycles,5
+sohag_acu_eco2,bench_idle_chip_enable_cycles,0
+sohag_acu_eco2,bench_idle_end_ns,3532
+sohag_acu_eco2,bench_idle_start_ns,703
+sohag_acu_eco2,bench_load_end_ns,3135
+sohag_acu_eco2,bench_load_start_ns,1249
+sohag_acu_eco2,bench_sram_enables_per_100_cycles,1200
+sohag_acu_eco2,cell_area_um2,8379.21
+sohag_acu_eco2,core_area_um2,17894.7
+sohag_acu_eco2,die_area_um2,28666.4
+sohag_acu_eco2,excepted_endpoints,2066
+sohag_acu_eco2,exceptions,10
+sohag_acu_eco2,hold_slack_ns,0.010861
+sohag_acu_eco2,max_delays_ns,10.943
+sohag_acu_eco2,period_ns,0.943
+sohag_acu_eco2,power_mw,84.3831
+sohag_acu_eco2,setup_slack_ns,0.023356
+sohag_acu_eco2,synth_cells,43123
+sohag_acu_eco2,timed_endpoints,65465
+sohag_acu_eco2,wire_length_um,580189
