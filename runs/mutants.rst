@@ -139,8 +139,22 @@ proof leaves unsettled counts as a survivor.
      - 19 of 20
      - 5 and 104 unsettled
 
+   * - rel13a-106-eco2
+     - d5a7852
+     - second ECO, record run
+     - 30 of 30
+     - 20 of 20
+     - none
+
+   * - rel13a-1g15-eco2
+     - d5a7852
+     - second ECO, record run
+     - 29 of 30
+     - 20 of 20
+     - 5 unsettled
+
 The ECO runs draw from the patched RTL and, at a release, count the ECO bench
-(``eco/tb.patch``) alone. Mutant 5 of that draw sets lane 1's parity event to 0 in the
+(``eco/tb.patch``, and ``eco/eco2_tb.patch`` after it for the second ECO) alone. Mutant 5 of that draw sets lane 1's parity event to 0 in the
 register clock enable, which ``make mutant-proofs`` proves changes no gate enable.
 
 The partial runs are ``signoff run ... --only bench,coverage,mutants`` (with lock and

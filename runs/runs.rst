@@ -701,3 +701,35 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - 3.07%
      - 0.346
      - `release_1_2.rst <release_1_2.rst>`_
+   * - rel13a-106-eco2
+     - d5a7852
+     - second ECO sign-off (whole, fresh clone, --record), SIGNOFF PASS; hand-off SDC check failed, passed at 8dcfe5f
+     - +23.4
+     - 0
+     - +10.9
+     - 3,243
+     - 62.8 (lane 0)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,831
+     - 54.2% placed (base)
+     - 3.59%
+     - 0.341
+     - `eco2.rst <eco2.rst>`_
+   * - rel13a-1g15-eco2
+     - d5a7852
+     - second ECO sign-off (whole, fresh clone, --record), SIGNOFF PASS; hand-off SDC check failed, passed at 8dcfe5f
+     - +20.7
+     - 0
+     - +7.5
+     - 2,714
+     - 20.7 (lane 3)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,375
+     - 54.3% placed (base)
+     - 3.07%
+     - 0.346
+     - `eco2.rst <eco2.rst>`_

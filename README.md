@@ -8,82 +8,85 @@ a table-walker port and an APB register port, built in two speed grades from one
 floorplan, power grid and bump map. Both grades have the same port budgets in
 picoseconds.
 
-The product is release 1.2: release 1.1 of each grade with one interrupt cause added as an
-ECO on its routed database. `CTRL.PARITY_IRQ_EN` (bit 4) and `STATUS.PARITY_ERROR`
-(bit 10) let a parity error or a double way match in the caches raise `apb_irq`
-([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst), Release 1.2). The
-frozen RTL and scripts of release 1.1 rebuild each base; the change is `eco/rtl.patch`,
-`eco/tb.patch` and `flow/eco1.tcl`.
+The product is release 1.3: release 1.1 of each grade with two ECOs on its routed
+database. Release 1.2 added one interrupt cause: `CTRL.PARITY_IRQ_EN` (bit 4) and
+`STATUS.PARITY_ERROR` (bit 10) let a parity error or a double way match in the caches raise
+`apb_irq`. Release 1.3 sets `STATUS.MBIST_DONE` at the edge at which `MBIST_BUSY` falls and
+`INIT_DONE` rises, and times the paths of the BIST select register, which the base's mode
+files held by case analysis ([doc/plan.rst](doc/plan.rst), Releases 1.2 and 1.3;
+[doc/constraints.rst](doc/constraints.rst), Modes). The frozen RTL and scripts of release
+1.1 rebuild each base, release 1.2 is `eco/rtl.patch`, `eco/tb.patch` and `flow/eco1.tcl`
+on it, and release 1.3 is `eco/eco2_rtl.patch`, `eco/eco2_tb.patch`, the mode files in
+`constraints/eco2` and `flow/eco2.tcl` on release 1.2.
 
-| Grade | Core clock | Release 1.2 (ECO) | Base (release 1.1) |
-|---|---|---|---|
-| 1.06 GHz | 943 ps | `make eco-signoff` in `build/eco/`, `signoff/sohag_acu_eco1.toml` | `make signoff` in `build/`, `signoff/sohag_acu.toml` |
-| 1.15 GHz | 870 ps | `make eco-signoff GRADE=1g15` in `build/1g15/eco/`, `signoff/sohag_acu_1g15_eco1.toml` | `make signoff GRADE=1g15` in `build/1g15/`, `signoff/sohag_acu_1g15.toml` |
+| Grade | Core clock | Release 1.3 (second ECO) | Release 1.2 (first ECO) | Base (release 1.1) |
+|---|---|---|---|---|
+| 1.06 GHz | 943 ps | `make eco2-signoff` in `build/eco2/`, `signoff/sohag_acu_eco2.toml` | `make eco-signoff` in `build/eco/`, `signoff/sohag_acu_eco1.toml` | `make signoff` in `build/`, `signoff/sohag_acu.toml` |
+| 1.15 GHz | 870 ps | `make eco2-signoff GRADE=1g15` in `build/1g15/eco2/`, `signoff/sohag_acu_1g15_eco2.toml` | `make eco-signoff GRADE=1g15` in `build/1g15/eco/`, `signoff/sohag_acu_1g15_eco1.toml` | `make signoff GRADE=1g15` in `build/1g15/`, `signoff/sohag_acu_1g15.toml` |
 
 ![Routed layout of the 1.06 GHz grade](runs/route.png)
 
-Release 1.2 is signed off in both grades. In one fresh clone of 925fc20 with an empty
-`build/`, `make signoff-all` (run rel12a, 3 hours 40 minutes) rebuilt both bases to the
-routed DEFs of release 1.1 and gave SIGNOFF PASS for all four configurations, with every
-own check, the hold cell and root gate reports, the hand-off read-back of both ECOs and
-the mutant proofs passing; the `--release` runs of both ECO configurations on the same
-build then gave SIGNOFF PASS with 30 checks each
-([runs/release_1_2.rst](runs/release_1_2.rst)). d3229ff adds cases to the ECO bench, one of
-which catches mutant 23 without the extra bench. In a fresh clone of d3229ff, `make
-eco-signoff ECO_SIGNOFF_FLAGS=--release` for each grade (run rel12b) rebuilt both bases to
-the same DEFs and gave SIGNOFF PASS with 30 checks for both ECO configurations, on ECO
-layouts byte for byte equal to those of rel12a, with every own check passing.
-The ECO of each grade is recorded in [runs/eco1.rst](runs/eco1.rst), with a picture of
-its region ([1.06 GHz](runs/eco1_region.png), [1.15 GHz](runs/eco1_region_1g15.png)).
-Release 1.1 of both grades is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.3 is signed off in both grades. In a fresh clone of d5a7852 with an empty
+`build/`, `make eco2-signoff ECO2_SIGNOFF_FLAGS=--record` for each grade (run rel13a)
+rebuilt the base and the first ECO to the DEFs of releases 1.1 and 1.2, laid out the second
+ECO and gave SIGNOFF PASS for `sohag_acu_eco2` and `sohag_acu_1g15_eco2` with 29 checks
+each, with every own check, the hold cell and root gate reports and the select path report
+passing. The hand-off SDC read-back failed in that run because it compared the exported
+files with the base's mode files; after its fix (9010af9) it passed in the same clone
+([runs/eco2.rst](runs/eco2.rst)). The second ECO is recorded there too, with a picture of
+its region ([1.06 GHz](runs/eco2_region.png), [1.15 GHz](runs/eco2_region_1g15.png)).
+Release 1.2 of both grades is recorded in [runs/release_1_2.rst](runs/release_1_2.rst) and
+[runs/eco1.rst](runs/eco1.rst), and release 1.1 in
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Targets and measured results
 
 Timing and power are at SS (0.63 V, 100 C) with extracted parasitics unless a row says
 otherwise. Figures that rest on the SRAM macros use their single typical view and are
-estimates. The figures are those of the ECO runs rel12a-106-eco1 and rel12a-1g15-eco1 on
-925fc20 ([runs/release_1_2.rst](runs/release_1_2.rst)), measured by the sign-off command
-or, where the Source column says so, by the project's checks on the run's layout. A base
-figure of release 1.1 (runs rel12a-106 and rel12a-1g15, equal to rel11i) follows in
-parentheses where the ECO's differs.
+estimates. The figures are those of the second ECO's runs rel13a-106-eco2 and
+rel13a-1g15-eco2 on d5a7852 ([runs/eco2.rst](runs/eco2.rst)), measured by the sign-off
+command or, where the Source column says so, by the project's checks on the run's layout.
+A figure of release 1.2 (runs rel12a-106-eco1 and rel12a-1g15-eco1) follows in parentheses
+where the second ECO's differs.
 
-| Target | Limit | 1.06 GHz ECO, rel12a-106-eco1 | 1.15 GHz ECO, rel12a-1g15-eco1 | Source | State |
+| Target | Limit | 1.06 GHz, rel13a-106-eco2 | 1.15 GHz, rel13a-1g15-eco2 | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup | 943 or 870 ps, every mode, SS and FF | +23.3 ps (func) | +24.3 ps (func), +22.2 ps (mbist) (+24.4, +23.6) | sign-off | met, met |
-| Hold | every mode, FF and SS | +10.9 ps (func and shift at FF) | +7.5 ps (every mode at FF) (+10.2) | sign-off | met, met |
-| Root clock-gate enables | met at SS | 62.8 ps least (lane 0 gate), datapath gate 99.6 ps (100.7) | 61.6 ps least (lane 2 gate) (61.8), datapath gate 67.8 ps (67.9) | `make root-gates` | met, met |
-| Port register skew | at most 5% of the period | 18.5 of 47.2 ps | 17.3 of 43.5 ps (17.6) | sign-off | met, met |
-| Placed instances | about 50,000 | 53,827 (53,806) | 54,371 (54,344) | sign-off | met, met |
+| Core clock, setup | 943 or 870 ps, every mode, SS and FF | +23.4 ps (func and mbist) (+23.3) | +20.7 ps (func and mbist) (+22.2) | sign-off | met, met |
+| Hold | every mode, FF and SS | +10.9 ps (every mode at FF) | +7.5 ps (every mode at FF) | sign-off | met, met |
+| Paths from the BIST select register | timed and met in func and mbist, SS and FF | +25.3 ps setup, +45.0 ps hold | +20.7 ps setup, +55.1 ps hold | `make eco2-select-paths` | met, met |
+| Root clock-gate enables | met at SS | 62.8 ps least (lane 0 gate), datapath gate 65.6 ps (99.6) | 20.7 ps least (lane 3 gate) (61.6, lane 2 gate) | `make root-gates` | met, met |
+| Port register skew | at most 5% of the period | 18.5 of 47.2 ps | 17.3 of 43.5 ps | sign-off | met, met |
+| Placed instances | about 50,000 | 53,831 (53,827) | 54,375 (54,371) | sign-off | met, met |
 | Die area (locked at RTL freeze) | at most 28,670 um2 | 28,666 um2 | 28,666 um2 | sign-off | met, met |
 | Utilisation at RTL freeze | 53% | 54.23% placed (base) | 54.32% placed (base) | own check | met, met |
-| ECO: cells moved | 0 | 0 | 0 | sign-off `[frozen]` | met, met |
-| ECO: base cells removed | only those listed, with their reason | 1 (the D pin gate of `bus_rdata[4]`) | 2 (the D pin gates of `bus_rdata[4]` and `bus_rdata[10]`) | sign-off `[frozen]` | met, met |
-| ECO: cells added | at most 44, twice the estimate of 22 | 22 | 29, 3 of them hold buffers | sign-off `[frozen]` | met, met |
-| ECO: nets rerouted | recorded | 66 | 109 | sign-off `[frozen]` | recorded |
-| ECO: ports, pins, pin order, outline | unchanged | 0 changes | 0 changes | sign-off `[frozen]` | met, met |
+| Second ECO: cells moved, removed | 0, 0 | 0, 0 | 0, 0 | sign-off `[frozen]` | met, met |
+| Second ECO: cells added | at most 10, twice the estimate of 5 | 4 | 4 | sign-off `[frozen]` | met, met |
+| Second ECO: cells resized | at most 10 | 4 | 2 | sign-off `[frozen]` | met, met |
+| Second ECO: nets rerouted | recorded | 89 | 118 | sign-off `[frozen]` | recorded |
+| Second ECO: ports, pins, pin order, outline | unchanged | 0 changes | 0 changes | sign-off `[frozen]` | met, met |
 | Throughput | 4 checks a cycle (400 per 100) | 400 | 400 | sign-off bench | met, met |
 | Hit latency | at most 7 cycles (the bench checks 5) | 5 | 5 | sign-off bench | met, met |
 | SRAM chip enables in idle cycles (locked) | 0 | 0 (RTL), 0 (routed netlist) | 0 (RTL), 0 (routed netlist) | sign-off bench; own check | met, met |
 | SLVT share | at most 25% of instances | 3.59% | 3.07% | own check | met, met |
-| Standard-cell leakage (own budget) | at most 1.0 mW at SS | 0.43 mW | 0.44 mW (0.43) | own check | met, met |
+| Standard-cell leakage (own budget) | at most 1.0 mW at SS | 0.43 mW | 0.44 mW | own check | met, met |
 | Static IR drop | at most 2.4% per rail at full_load | 1.52% | 1.64% | sign-off ([map](runs/ir_drop.rst)) | met (estimate), met (estimate) |
 | Idle standard-cell power | at most 15% of full_load | 3.3% | 3.1% | own check | met, met |
 | One-lane standard-cell power | at most 40% of full_load | 33.1% | 33.3% | own check | met, met |
 | Scan chains | 16 chains shift, core chains within one flop | 16 of 16, 654 to 655 flops | 16 of 16, 654 to 655 flops | own check | met, met |
 | Control outputs known after reset | none unknown | 0 of 2,892 samples | 0 of 2,892 samples | own check | met, met |
 | Bench runs on RTL and both netlists | every run passes | 16 of 16 bench, 24 of 24 gate-level | 16 of 16 bench, 24 of 24 gate-level | sign-off | met, met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (release run rel12b-106-eco1, ECO bench alone: 29 of 30, 20 of 20) | 29 of 30, 20 of 20: the lane 1 parity event mutant was unsettled by the check's proof (release run rel12b-1g15-eco1, ECO bench alone: 29 of 30, 19 of 20) | sign-off | met, met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (bench of release 1.3 alone) | 29 of 30, 20 of 20: the lane 1 parity event mutant was unsettled by the check's proof | sign-off | met, met |
 | Coverage | 90% of lines and branches | 99.2%, 98.7% | 99.2%, 98.7% | sign-off | met, met |
 | Equivalence | RTL to both netlists | passed, 5 of 30,680 points by random cycles | passed, 5 of 30,680 points by random cycles | sign-off | met, met |
 | Clock-domain crossings | every crossing listed with its scheme | 84, all listed | 84, all listed | sign-off | met, met |
 | DRC, LVS, routing | no class beyond a stock block's | 0 router violations, 0 DRC violations judged | 0 router violations, 0 DRC violations judged | sign-off | met, met |
 
-Power of the three bench runs on the ECO's routed netlist with the sign-off run's SS
-parasitics (own check), each at its grade's clock. The macro column is the
+Power of the three bench runs on the second ECO's routed netlist with the sign-off run's SS
+parasitics (own check, rel13a), each at its grade's clock. The macro column is the
 specification's power per active macro at the measured chip-enable rate (3.0 and 1.8 mW at
 943 ps, 3.25 and 1.95 mW at 870 ps, for a 256x64 and a 256x32 macro), so it and the total
-are estimates ([doc/integration.rst](doc/integration.rst)). The standard-cell power of
-the ECO netlists is that of the base to within 0.001 mW.
+are estimates ([doc/integration.rst](doc/integration.rst)). At the table's rounding the
+standard-cell power is that of release 1.2.
 
 | Grade | Run | Standard cells | Macros (estimate) | Total (estimate) | Ratio to full load |
 |---|---|---|---|---|---|
@@ -94,18 +97,24 @@ the ECO netlists is that of the base to within 0.001 mW.
 | 1.15 GHz | one_lane | 5.71 mW | 8.5 mW | 14.2 mW | 33.3% |
 | 1.15 GHz | full_load | 17.13 mW | 33.8 mW | 50.9 mW | 100% |
 
-The ECO kept the closure of release 1.1. It adds its cells beside their drivers, takes
-its new read bits into the gates that drive the read data registers rather than behind
-them, and repairs only the paths that it touches, so the worst setup and hold paths are
-those of the base. The 1.15 GHz ECO needed three hold buffers on a new scan path. Its hold figure is 2.7 ps
-below the base's because one rerouted net couples onto a `pclk` leaf, which moves the
-reference register of the APB port budgets ([runs/eco1.rst](runs/eco1.rst)). The
-worst setup paths of both grades are input paths whose port budgets count from the mean
-clock arrival, with hold cells for the same ports' minimum input delay of 0 on them. Hold
-cells number 3,243 (6.0% of the cells) in the 1.06 GHz grade and 2,714 (5.0%; 2,711 in the base) in the
-1.15 GHz grade ([runs/hold_repair.rst](runs/hold_repair.rst),
-[runs/grade_1g15.rst](runs/grade_1g15.rst)). The worst paths of the base and what limits
-them are in [runs/worst_paths.rst](runs/worst_paths.rst) and
+The first ECO kept the closure of release 1.1: it added its cells beside their drivers and
+repaired only the paths that it touched. The second ECO times the BIST select register for
+the first time. Its paths missed setup by about 175 ps in both grades on release 1.2's
+layout, because the select's buffer tree was built while case analysis held it and its
+late loads sat on slow branches. Two loads in each grade got a driver of their own beside
+the register, and repair within the cells' footprints did the rest, with no cell moved. The
+select now sets the enable slack of several root clock gates, and at 1.15 GHz its path to
+the lane 3 gate (+20.7 ps) is the worst setup path of the block
+([runs/eco2.rst](runs/eco2.rst)). The worst setup path at 1.06 GHz (+23.4 ps) and the next
+ones at 1.15 GHz are input paths whose port budgets count from the mean clock arrival,
+with hold cells for the same ports' minimum input delay of 0 on them, and the select's
+lane paths follow within 2 ps. Hold cells number 3,243 (6.0% of the cells) in the
+1.06 GHz grade and 2,714 (5.0%) in the 1.15 GHz grade
+([runs/hold_repair.rst](runs/hold_repair.rst), [runs/grade_1g15.rst](runs/grade_1g15.rst)).
+The 1.15 GHz hold figure is 2.7 ps below the base's because a net rerouted by the first ECO
+couples onto a `pclk` leaf, which moves the reference register of the APB port budgets
+([runs/eco1.rst](runs/eco1.rst)). The worst paths of the base and what limits them are in
+[runs/worst_paths.rst](runs/worst_paths.rst) and
 [runs/worst_paths_1g15.rst](runs/worst_paths_1g15.rst).
 
 ### What sign-off leaves out or estimates
@@ -120,11 +129,14 @@ them are in [runs/worst_paths.rst](runs/worst_paths.rst) and
   macro power and the IR drop are estimates.
 - Power activity comes from simulations without cell delays, so glitch power is left out.
 - IR drop is static, with ideal supplies at the bump points.
-- The ECO's frozen check does not count fill. The ECO takes fill out around its new cells
-  and fills the rows again, which `runs/eco1.rst` records.
-- The ECO's layout is judged by the same checks as the base. Its own equivalence runs (the
-  flow's, before sign-off) compare the ECO netlists with the patched RTL with `scan_en` and
-  `test_mode` at 0, as sign-off's do.
+- The ECOs' frozen checks do not count fill. Each ECO takes fill out around its changed
+  cells and fills the rows again, which `runs/eco1.rst` and `runs/eco2.rst` record.
+- The ECOs' layouts are judged by the same checks as the base. Their equivalence checks
+  compare the ECO netlists with the patched RTL with `scan_en` and `test_mode` at 0, as
+  sign-off's do.
+- The mbist mode has the func mode's constraints, so sign-off times the same paths twice.
+  The base's mode files, which rebuild the base layout, still hold the BIST select by case
+  analysis and are read by no sign-off run of release 1.3.
 
 ### Open
 
@@ -147,22 +159,29 @@ them are in [runs/worst_paths.rst](runs/worst_paths.rst) and
   reset check on the netlist.
 - The input ports have a hold budget of 0. That costs about 1,950 hold cells on input
   paths in the 1.06 GHz grade and 1,400 in the 1.15 GHz grade, and the hold cells on
-  `req_valid[2]` and `walk_fill_data[63]` set the worst setup paths.
+  `req_valid[2]` and `walk_fill_data[63]` set the worst input paths, within 1 ps of the
+  select's paths.
 - The hand-off read-back times a small top from the Liberty views, not the full chip, and
   reads the GDS against the abstract only (top cell, outline, pins, supply shapes, cell
   layouts), not against the DEF or the netlist
   ([runs/handoff_views.rst](runs/handoff_views.rst)).
-- The ECO bench (`eco/tb.patch`) still leaves these cases out. Its case of an event and a
+- The bench of release 1.2 (`eco/tb.patch`) still leaves these cases out. Its case of an event and a
   clearing write of `PARITY_ERROR` in one cycle finds the write's cycle through
   `LOG_OVERFLOW`, so it rests on that flag's own priority being right. No run reaches the
   flag while `PARITY_COUNT` is saturated, and the reset bench's sweeps do not read the new
   bits ([doc/testbench.rst](doc/testbench.rst)).
-- At a release the ECO bench alone binds. Since d3229ff its conflicts run catches
-  mutant 23. Lane 1's parity event stuck at 0 in the register clock enable survives it,
-  and the check's proof settled it only in the whole run rel12a-106-eco1. In
-  rel12b-1g15-eco1 mutant 104 was unsettled too (19 of 20 in control). `make
-  mutant-proofs` proves that the first changes no gate enable and the second no output of
-  the miss unit.
+- At a release the bench of the latest ECO alone binds. Since d3229ff its conflicts run
+  catches mutant 23. Lane 1's parity event stuck at 0 in the register clock enable
+  (mutant 5 of the ECO draws) survives it, and the check's proof settled it in
+  rel13a-106-eco2 but not in rel13a-1g15-eco2, as in the runs of release 1.2. `make
+  mutant-proofs` proves that it changes no gate enable, and that mutant 104 changes no
+  output of the miss unit.
+- The MBIST status case of the release 1.3 bench counts E and the core edge of each read
+  at the ports, from two latencies that it cannot see directly (`req_ready` two edges after
+  the pass ends, the read's access three `clk` edges after the bridge samples its setup
+  phase). Its first MBIST run calibrates the first, and both were compared once with the
+  registers inside a probe copy of the bench, outside the make targets
+  ([doc/testbench.rst](doc/testbench.rst)).
 - `make flow-check-probes` shows ten checks of the layout flow stopping on a bad input in
   both grades. The grid half of the supply check was made to fail only in its form before
   detailed placement, and it stops by the router's own error
@@ -177,7 +196,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs, the QP bank bench on mutant 23 and the reset bench on its two mutants, the lock, design and bench checks of `signoff/sohag_acu_eco1.toml` on the patched RTL and bench; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off. CI builds no routed layout, so the ECO's layout, its other checks and both grades' whole sign-off are left to `make signoff-all` |
+| `make ci` | the CI test: reference-model and script tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, the mutant proofs, the QP bank bench on mutant 23 and the reset bench on its two mutants, the lock, design and bench checks of `signoff/sohag_acu_eco2.toml` on the RTL and bench of release 1.3; then for the 1.15 GHz grade the lock, design and bench checks (the bench at 870 ps), its flow through global placement, equivalence and early sign-off. CI builds no routed layout, so the ECOs' layouts, their other checks and both grades' whole sign-off are left to `make signoff-all` |
 | `make synth` | synthesis of the RTL at SS |
 | `make place` | floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make hold-report` | hold cells of the final layout by endpoint class |
@@ -191,7 +210,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make equiv` | proves the synthesized (or, with `EQ_NETLIST`, a later) netlist equal to the RTL |
 | `make model` | the Murphi models of the invalidation protocol (outside CI) |
 | `make signoff` | the whole flow to GDS, the hand-off views (`make handoff`), the sign-off command, the own checks, the hold cell and root gate reports and the read-back of the views and the GDS (`make handoff-check`) |
-| `make signoff-all` | every result from the committed files: `make signoff` and `make eco-signoff` for the 1.06 GHz grade, then both for the 1.15 GHz grade, then `make mutant-proofs`; each part runs even if an earlier one fails |
+| `make signoff-all` | every result from the committed files: `make signoff`, `make eco-signoff` and `make eco2-signoff` for the 1.06 GHz grade, then all three for the 1.15 GHz grade, then `make mutant-proofs`; each part runs even if an earlier one fails |
 | `make eco-src` | the RTL and bench of release 1.2: copies of `rtl/` and `tb/` in `build/eco/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
 | `make eco-synth` | synthesis of the patched RTL into `build/eco/synth`, the reference of the ECO's equivalence checks |
 | `make eco-base-check` | stops unless the grade's rebuilt routed DEF has the SHA-256 recorded at release 1.1 |
@@ -200,6 +219,13 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make eco-signoff` | the ECO's hand-off views, sign-off run (`signoff/sohag_acu_eco1.toml`), own checks, hold cell and root gate reports and hand-off read-back, by the base's targets on `build/eco` (`ECO_SIGNOFF_FLAGS=--record` or `--release` for the sign-off run) |
 | `make eco-run ECO_TARGET=name` | any other target of the base on the ECO's build folder, for example `own-checks` or `integration-tables` |
 | `make eco-image` | the picture of the ECO's region into `runs/` |
+| `make eco2-src` | the RTL and bench of release 1.3: copies of `rtl/` and `tb/` in `build/eco2/src` with the patches of release 1.2 and then `eco/eco2_rtl.patch` and `eco/eco2_tb.patch` applied |
+| `make eco2-synth` | synthesis of the RTL of release 1.3 into `build/eco2/synth`, the reference of the second ECO's equivalence checks |
+| `make eco2-base-check` | stops unless the grade's rebuilt DEF of release 1.2 has the SHA-256 recorded at that release |
+| `make eco2-layout` | that check, then `flow/eco2.tcl` on the routed database of release 1.2 into `build/eco2/flow` |
+| `make eco2-signoff` | as `make eco-signoff` for release 1.3 (`signoff/sohag_acu_eco2.toml`, `ECO2_SIGNOFF_FLAGS`), then `make eco2-select-paths` |
+| `make eco2-select-paths` | the worst setup path at SS and hold path at FF from the BIST select register, in func and mbist, with the last whole run's parasitics |
+| `make eco2-run ECO2_TARGET=name`, `make eco2-image` | any other target of the base on the second ECO's build folder, and the picture of its region into `runs/` |
 | `make ir-map` | a picture of the static IR drop of both rails from the last whole run into `runs/` |
 | `make unit-cells` | standard cells by unit after synthesis into `runs/unit_cells_table.rst` |
 | `make flow-check-probes` | each check of the layout flow run on a copy with one fault, which it must stop on ([runs/flow_checks.rst](runs/flow_checks.rst)) |
