@@ -222,6 +222,7 @@ judges the 1.15 GHz grade in `build/1g15/` instead.
 | `make eco2-src` | the RTL and bench of release 1.3: copies of `rtl/` and `tb/` in `build/eco2/src` with the patches of release 1.2 and then `eco/eco2_rtl.patch` and `eco/eco2_tb.patch` applied |
 | `make eco2-synth` | synthesis of the RTL of release 1.3 into `build/eco2/synth`, the reference of the second ECO's equivalence checks |
 | `make eco2-base-check` | stops unless the grade's rebuilt DEF of release 1.2 has the SHA-256 recorded at that release |
+| `make eco2-base-probe` | that check on a copy of release 1.2's DEF with one cell moved one site, which it must stop on |
 | `make eco2-layout` | that check, then `flow/eco2.tcl` on the routed database of release 1.2 into `build/eco2/flow` |
 | `make eco2-signoff` | as `make eco-signoff` for release 1.3 (`signoff/sohag_acu_eco2.toml`, `ECO2_SIGNOFF_FLAGS`), then `make eco2-select-paths` |
 | `make eco2-select-paths` | the worst setup path at SS and hold path at FF from the BIST select register, in func and mbist, with the last whole run's parasitics |
