@@ -302,3 +302,24 @@ and the sign-off command's help on frozen, equivalence and the lock.
      - Before the ECO runs, make compares each grade's rebuilt base DEF with the SHA-256
        recorded for release 1.1 and stops on a difference.
      - The ECO base check, shown failing once on a changed base (``make eco-base-probe``)
+   * - 34
+     - At the end of an MBIST run the controller clears ``busy_q`` and pulses ``done_q``
+       at one edge E, and the register file sets ``MBIST_DONE`` from the pulse one edge
+       later. A ``STATUS`` read whose access runs at E returns 0x1, neither
+       ``MBIST_BUSY`` nor ``MBIST_DONE``, so firmware that polls busy and then tests done
+       takes a finished run for one that never ran.
+     - serious
+     - The done pulse comes in the last cycle of the initialisation pass, so the flag is
+       set at E with the other two bits (second ECO, ``eco/eco2_rtl.patch``).
+     - ``+test=mbist`` of the release 1.3 bench, a ``STATUS`` read at each edge from E-4
+       to E+2, which fails at E on release 1.2
+   * - 35
+     - The base's mode files hold ``u_mbist.state[1]/QN`` by case analysis, so no path
+       launched by the BIST select is timed in func or mbist at any corner, and no
+       check reports it. On release 1.2's layouts those paths miss setup by 175 ps
+       (1.06 GHz) and 177 ps (1.15 GHz).
+     - serious
+     - Mode files of the second ECO leave the select free (``constraints/eco2``), and the
+       ECO gives the late loads their own drivers and repairs the rest.
+     - Both grades' sign-off of the second ECO, and ``make eco2-select-paths`` for the
+       worst select path of each mode at SS and FF
