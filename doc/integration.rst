@@ -254,12 +254,14 @@ Both grades are signed off at release 1.1 (the README names the commit and the r
 views handed off are the ones that ``make signoff`` builds from that commit, and
 ``make handoff-check`` reads them back as described in ``runs/handoff_views.rst``.
 
-The product of release 1.2 is the ECO of each grade (``doc/plan.rst``, Release 1.2),
-built by make on that grade's routed database of release 1.1. ``make eco-signoff`` builds
-the ECO's views into ``build/eco/handoff``, and with ``GRADE=1g15`` into
-``build/1g15/eco/handoff``, with the same file names as above. The ECO must keep the
-ports, pins, outline and placement of release 1.1, so the pin and bump tables above
-still hold.
+The product is release 1.3, the second ECO of each grade (``doc/plan.rst``, Releases 1.2
+and 1.3), built by make on that grade's routed database of release 1.2, which is itself an
+ECO on release 1.1. ``make eco2-signoff`` builds its views into ``build/eco2/handoff``,
+and with ``GRADE=1g15`` into ``build/1g15/eco2/handoff``, with the same file names as
+above (``make eco-signoff`` does the same for release 1.2 in ``build/eco``). Both ECOs
+keep the ports, pins, outline and placement of release 1.1, so the pin and bump tables
+above still hold. The SDCs of release 1.3 leave the BIST select free in func and mbist
+(``doc/constraints.rst``, Modes), so both modes have the same constraints.
 
 1.15 GHz grade
 --------------
