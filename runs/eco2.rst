@@ -216,3 +216,23 @@ by the check's proof at 1.15 GHz, as in the releases before; ``make mutant-proof
 that it changes no gate enable. Nothing that the base or the first ECO reads changed, so
 they were not judged again. The hand-off SDC check was seen to fail once on the wrong
 source files (above) before it passed on the right ones.
+
+Release runs (rel13b)
+---------------------
+
+In another fresh clone, of 8dcfe5f (which holds the hand-off check's fix and the figures
+that rel13a recorded), we ran::
+
+    make eco2-signoff GRADE= ECO2_SIGNOFF_FLAGS=--release
+    make eco2-signoff GRADE=1g15 ECO2_SIGNOFF_FLAGS=--release
+
+Both ended with exit status 0, on ECO layouts byte for byte those of rel13a, with every own
+check, the hold cell, root gate and select path reports and the whole hand-off read-back
+passing::
+
+    SIGNOFF PASS sohag_acu_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sohag_acu_1g15_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures are those of rel13a, which the record check confirmed. With the release 1.3
+bench alone the mutant check gave 29 of 30 and 20 of 20 in both grades: mutant 5 was
+unsettled by the check's proof this time at 1.06 GHz too.

@@ -153,6 +153,13 @@ proof leaves unsettled counts as a survivor.
      - 20 of 20
      - 5 unsettled
 
+   * - rel13b-106-eco2, rel13b-1g15-eco2
+     - 8dcfe5f
+     - second ECO, release run
+     - 29 of 30
+     - 20 of 20
+     - 5 unsettled
+
 The ECO runs draw from the patched RTL and, at a release, count the ECO bench
 (``eco/tb.patch``, and ``eco/eco2_tb.patch`` after it for the second ECO) alone. Mutant 5 of that draw sets lane 1's parity event to 0 in the
 register clock enable, which ``make mutant-proofs`` proves changes no gate enable.

@@ -733,3 +733,35 @@ runs' activity. Each run is rebuilt from its commit with the command given in it
      - 3.07%
      - 0.346
      - `eco2.rst <eco2.rst>`_
+   * - rel13b-106-eco2
+     - 8dcfe5f
+     - second ECO sign-off (whole, fresh clone, --release), SIGNOFF PASS
+     - +23.4
+     - 0
+     - +10.9
+     - 3,243
+     - 62.8 (lane 0)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 53,831
+     - 54.2% placed (base)
+     - 3.59%
+     - 0.341
+     - `eco2.rst <eco2.rst>`_
+   * - rel13b-1g15-eco2
+     - 8dcfe5f
+     - second ECO sign-off (whole, fresh clone, --release), SIGNOFF PASS
+     - +20.7
+     - 0
+     - +7.5
+     - 2,714
+     - 20.7 (lane 3)
+     - 0
+     - 0
+     - 214.1 x 133.9
+     - 54,375
+     - 54.3% placed (base)
+     - 3.07%
+     - 0.346
+     - `eco2.rst <eco2.rst>`_

@@ -33,7 +33,11 @@ ECO and gave SIGNOFF PASS for `sohag_acu_eco2` and `sohag_acu_1g15_eco2` with 29
 each, with every own check, the hold cell and root gate reports and the select path report
 passing. The hand-off SDC read-back failed in that run because it compared the exported
 files with the base's mode files; after its fix (9010af9) it passed in the same clone
-([runs/eco2.rst](runs/eco2.rst)). The second ECO is recorded there too, with a picture of
+([runs/eco2.rst](runs/eco2.rst)). In another fresh clone, of 8dcfe5f,
+`make eco2-signoff ECO2_SIGNOFF_FLAGS=--release` for each grade (run rel13b) then ended
+with exit status 0 and SIGNOFF PASS with 30 checks for both configurations, on the same
+layouts and with every own check and the whole hand-off read-back passing. The second ECO
+is recorded there too, with a picture of
 its region ([1.06 GHz](runs/eco2_region.png), [1.15 GHz](runs/eco2_region_1g15.png)).
 Release 1.2 of both grades is recorded in [runs/release_1_2.rst](runs/release_1_2.rst) and
 [runs/eco1.rst](runs/eco1.rst), and release 1.1 in
@@ -75,7 +79,7 @@ where the second ECO's differs.
 | Scan chains | 16 chains shift, core chains within one flop | 16 of 16, 654 to 655 flops | 16 of 16, 654 to 655 flops | own check | met, met |
 | Control outputs known after reset | none unknown | 0 of 2,892 samples | 0 of 2,892 samples | own check | met, met |
 | Bench runs on RTL and both netlists | every run passes | 16 of 16 bench, 24 of 24 gate-level | 16 of 16 bench, 24 of 24 gate-level | sign-off | met, met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (bench of release 1.3 alone) | 29 of 30, 20 of 20: the lane 1 parity event mutant was unsettled by the check's proof | sign-off | met, met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 (bench of release 1.3 alone; 29 of 30 in the release run rel13b-106-eco2, mutant 5 unsettled) | 29 of 30, 20 of 20: the lane 1 parity event mutant was unsettled by the check's proof | sign-off | met, met |
 | Coverage | 90% of lines and branches | 99.2%, 98.7% | 99.2%, 98.7% | sign-off | met, met |
 | Equivalence | RTL to both netlists | passed, 5 of 30,680 points by random cycles | passed, 5 of 30,680 points by random cycles | sign-off | met, met |
 | Clock-domain crossings | every crossing listed with its scheme | 84, all listed | 84, all listed | sign-off | met, met |
@@ -173,7 +177,8 @@ couples onto a `pclk` leaf, which moves the reference register of the APB port b
 - At a release the bench of the latest ECO alone binds. Since d3229ff its conflicts run
   catches mutant 23. Lane 1's parity event stuck at 0 in the register clock enable
   (mutant 5 of the ECO draws) survives it, and the check's proof settled it in
-  rel13a-106-eco2 but not in rel13a-1g15-eco2, as in the runs of release 1.2. `make
+  rel13a-106-eco2 but not in rel13a-1g15-eco2 or either release run of rel13b (29 of 30),
+  as in the runs of release 1.2. `make
   mutant-proofs` proves that it changes no gate enable, and that mutant 104 changes no
   output of the miss unit.
 - The MBIST status case of the release 1.3 bench counts E and the core edge of each read
