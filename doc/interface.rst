@@ -346,7 +346,10 @@ both miss asks for the QP only, and its page on a later retry. A miss whose key 
 a busy slot's key is merged and issues no request. A miss on the key of a slot freed in
 the last 3 cycles is also merged, because its read may have passed the set just before
 that fill was written. A miss is dropped, with the retry still given, when all slots are
-busy or when another lane won the cycle. A locked key never issues a miss.
+busy or when another lane won the cycle. A miss decided after the edge at which its key
+is locked takes no slot and issues no request. A miss decided without the lock (the last
+such verdict leaves at edge N+1, see `Invalidation`_) still takes its slot and walks.
+The engine waits for that slot, and a fill taken once the key is locked is dropped.
 ``walk_req_valid`` stays high until ``walk_req_ready``; requests leave in slot
 allocation order.
 

@@ -165,9 +165,11 @@ and in the message model where it has a counterpart there, and each passes.
   an error to show that.
 * The snapshot holds the slots that are busy just after edge N+1. That includes a
   slot allocated at edge N by a miss decided without the lock (counterexample 2).
-* The miss unit compares the tracker when it allocates. In the RTL the slot is
-  allocated at the verdict edge from the same stage C compare, so no miss can wait
-  between the compare and the allocation (counterexample 1).
+* The message model's miss unit compares the tracker when it allocates. The pipeline
+  model allocates the slot at the verdict edge from the same stage C compare, so no
+  miss can wait between the compare and the allocation (counterexample 1). The RTL
+  makes no compare at allocation. It allocates one edge after the verdict, and its
+  snapshot is taken one edge later to hold that slot (``doc/microarchitecture.rst``).
 * A fill reads its set and writes the way that already holds its page, else an invalid
   way. With this rule the page never lands in both ways, even with a hold of one cycle.
 * A slot is freed when its fill write is granted, and its key is held from that edge.
@@ -210,8 +212,9 @@ the traces P is the locked page and N the edge at which the tracker is written.
 
    The run stops at step 5 on ``acknowledged key has no walk or fill``. With that
    invariant taken out it goes on to step 7 and fails ``cache holds only current
-   values``. Fix: the miss unit compares the tracker at allocation and drops a miss on
-   a locked page.
+   values``. Fix: the message model's miss unit compares the tracker at allocation and
+   drops a miss on a locked page. The RTL instead drops a miss that is not allocated in
+   the cycle after its verdict, so no miss can wait past the snapshot.
 
 2. Snapshot taken at the lock edge (pipeline model with the snapshot moved to edge N).
 

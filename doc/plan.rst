@@ -171,13 +171,13 @@ miss one edge after its verdict, so its snapshot is taken one edge later
 (``doc/microarchitecture.rst``).
 Firmware updates its tables and unlocks. The snapshot closes the race in which the
 walker reads the old table and the fill arrives after the unlock and installs a stale
-owner. The miss unit also compares the tracker again when it allocates a slot, because a
-miss decided just before the lock but allocated after the snapshot would otherwise walk
-the old table unseen. A locked key never issues a miss. A fill is compared with the
-tracker one stage ahead of its write, with a lock written at that edge matched too, so a
-fill that passed before the lock is either written ahead of the purge or dropped. The
-purge writes both ways of the set invalid in one bank cycle without reading them, so the
-other page of the set walks again once.
+owner. A miss decided just before the lock is allocated at edge N+1 at the latest, so
+its slot is in the snapshot. Its walk reads the old table before firmware changes it,
+and its fill is dropped. A miss decided after edge N takes no slot. A fill is compared
+with the tracker one stage ahead of its write, with a lock written at that edge matched
+too, so a fill that passed before the lock is either written ahead of the purge or
+dropped. The purge writes both ways of the set invalid in one bank cycle without reading
+them, so the other page of the set walks again once.
 
 This protocol is a main job of the block, so it is model-checked in Murphi ahead of the
 RTL of the tracker, miss unit and invalidation engine. The models use two lanes, one
